@@ -65,9 +65,16 @@ straps west of the edge keep their places and the horizontal ones end at the
 new edge. The rail vias are then thinned again to one cut every 1.08 um, as
 in the base's route stage.
 
-The modelled bumps follow the narrower die. ``scripts/bump_sites.tcl`` run on
-revision B's database puts five bump columns on the M9 straps instead of six,
-20 bumps in all, and writes ``signoff/magdalena_toa_revb.bumps.toml``.
+The modelled bumps are derived from the narrower die by the same rule as the
+base's (the floorplan chapter, Bumps). ``scripts/bump_sites.tcl`` run on
+revision B's grid gives the base's pattern unchanged: 16 um bumps on a 40 um
+checkerboard, six columns by four rows, 12 on each rail, at the same places.
+The easternmost column (VSS at x = 214.16 um) lies on a strap 2.7 um west of
+the new core edge, so it stays; its pad reaches 3.1 um past the new die edge
+over the strip, which the top level shares with the east neighbour. The
+points are in ``signoff/magdalena_toa_revb.bumps.toml``, written from the
+grid that the outline stage builds, and ``make signoff`` checks them against
+revision B's final straps.
 
 Frozen items
 ------------
