@@ -39,7 +39,25 @@ revb_readiness     ``scripts/revb_readiness.tcl`` on ``final.odb``              
 clock_report       ``scripts/clock_report.tcl`` on ``final.odb``                       CLOCK REPORT PASS
 bump_sites         ``scripts/bump_sites.tcl`` on ``final.odb``, compared with          the points equal the committed
                    ``signoff/magdalena_toa.bumps.toml``                                file
+views              ``make views``: the hand-off views of the base                      make succeeds; its own check of
+                                                                                       the views passes
+revb_backend       ``make revb``: revision B's outline, repair, finish and GDS stages  make succeeds and leaves
+                   on the base's ``final.odb``                                         ``final.odb`` and ``final.gds``
+revb_signoff       ``signoff run signoff/magdalena_toa_revb.toml --out                 the last line is SIGNOFF PASS or
+                   build/signoff/magdalena_toa_revb``                                  SIGNOFF OPEN, with exit status 0
+revb_reset_x       ``scripts/check_reset_x.sh``; revision B keeps the base's RTL       FOURSTATE PASS
+revb_scan_shift    ``scripts/scan_shift_sim.sh`` on revision B's final netlist         SCAN SHIFT PASS
+revb_targets       ``scripts/check_targets.tcl`` with revision B's setup               TARGETS CHECK PASS
+revb_clock_report  ``scripts/clock_report.tcl`` on revision B's ``final.odb``          CLOCK REPORT PASS
+revb_bump_sites    ``scripts/bump_sites.tcl`` on revision B's ``final.odb``,           the points equal the committed
+                   compared with ``signoff/magdalena_toa_revb.bumps.toml``             file
+revb_compare       ``scripts/compare_revisions.tcl`` on both final databases           REVISION COMPARE PASS
+revb_views         ``make views VIEW_DESIGN=magdalena_toa_revb``                       as for views
 =================  ==================================================================  ===================================
+
+The revision B steps run after the base's, and fail as not run when the
+base's layout or revision B's was not built. The difference note describes
+revision B's stages, its sign-off configuration and the comparison.
 
 The final netlist is ``build/magdalena_toa/final.v`` where the back end
 writes one, and otherwise the netlist of ``final.odb``. The database scripts
@@ -189,20 +207,29 @@ Each project check has been seen to fail on a database or netlist with the
 fault it looks for. The cases plant the fault in a copy of a good database
 given as argument.
 
-=====================================  ===========================================================  ===========================
-Case                                   Fault                                                        Expected failure
-=====================================  ===========================================================  ===========================
-``tests/cases/scan_broken_chain``      head of chain 3 fed from the head of chain 2                 ``scan_shift chain 3``
-``tests/cases/targets_faults``         square die, doubled synthesized area, two of three logic     one item each, as listed in
-                                       cells in SLVT, u_report on the free clock, VDD without M9,   the case
-                                       a signal wire in the keep-out
-``tests/cases/revb_faults``            north pin, macro, clock root buffer and trunk buffer in the  one item each, as listed in
-                                       strip                                                        the case
-``tests/cases/bump_sites_faults``      a committed bump point moved by 10 um, and VDD without its   a changed point, and
-                                       M9 straps                                                    BUMP SITES FAIL
-``tests/cases/grid_trial_faults``      bump points between the M9 straps, no VSS points, a power    no drop figure, and
-                                       table of other instance names                                GRID TRIAL FAIL
-=====================================  ===========================================================  ===========================
+=======================================  ===========================================================  ===========================
+Case                                     Fault                                                        Expected failure
+=======================================  ===========================================================  ===========================
+``tests/cases/scan_broken_chain``        head of chain 3 fed from the head of chain 2                 ``scan_shift chain 3``
+``tests/cases/targets_faults``           square die, doubled synthesized area, two of three logic     one item each, as listed in
+                                         cells in SLVT, u_report on the free clock, VDD without M9,   the case
+                                         a signal wire in the keep-out
+``tests/cases/revb_faults``              north pin, macro, clock root buffer and trunk buffer in the  one item each, as listed in
+                                         strip                                                        the case
+``tests/cases/bump_sites_faults``        a committed bump point moved by 10 um, and VDD without its   a changed point, and
+                                         M9 straps                                                    BUMP SITES FAIL
+``tests/cases/grid_trial_faults``        bump points between the M9 straps, no VSS points, a power    no drop figure, and
+                                         table of other instance names                                GRID TRIAL FAIL
+``tests/cases/revision_compare_faults``  a moved macro, a moved north pin, a moved root buffer,       one item each, as listed in
+                                         swapped east pins, a widened core, 3.1% new instances        the case
+``tests/cases/views_faults``             no sign-off output, no database, another database's report;  nine failures, as listed in
+                                         a renamed model pin, renamed hold arcs, a pin on M8, a       the integration notes
+                                         driving cell in the models' SDC, a missing timing report
+``tests/cases/unannotated_spef``         a SPEF with one net for the path class and clock branch      PATH CLASSES FAIL and
+                                         scripts                                                      CLOCK BRANCHES FAIL
+``tests/cases/floorplan_south_pin``      a pin on the south edge                                      the floorplan check's pin
+                                                                                                      edges item
+=======================================  ===========================================================  ===========================
 
 ::
 
