@@ -10,8 +10,8 @@ gds = "build/magdalena_toa_revb/final.gds"
 [frozen]
 start = "build/magdalena_toa/final.odb"
 keep = ["logic", "ports", "pin_order", "pins"]
-except = ["rpt_*", "VDD", "VSS"]
-reason = "rpt_* are the east pins, which move in with the east edge and keep their order, y positions and layer; the VDD and VSS pins are the M9 straps, which end at the new edge"
+except = ["rpt_*"]
+reason = "rpt_* are the east pins, which move in with the east edge and keep their order, y positions and layer"
 
 # outline of revision B at 55% starting utilization on the base's height: die 219.024 x 138.240 um
 [[goal]]

@@ -107,6 +107,36 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 set locked [eco_legalize $snapshot]
+
+# the strip cells' nets are longer after the move. Two leaf nets of the scan
+# enable's tree among them broke the slew limit at sign-off (49 pins at
+# 0.47 ns in run 21), after the repair stage had split them with no
+# parasitics for the new nets; design repair therefore runs here, on the
+# placement's estimate and with the test enables free as in the base's
+# placement, before every net is routed again. The clock root and trunk stay
+# untouched
+set ::clock_tree_built 1
+read_constraints func
+set_parasitics
+set_dont_use $dont_use_cells
+foreach inst $frozen_clock {
+    $inst setDoNotTouch true
+}
+foreach name $clock_roots {
+    if {[set inst [$block findInst $name]] eq "NULL"} {
+        flow_fail "no clock root buffer $name"
+    }
+    $inst setDoNotTouch true
+}
+estimate_parasitics -placement
+free_shift_enable
+unset_case_analysis [get_ports scan_mode]
+utl::teeStringBegin
+repair_design
+set design_log [utl::teeStringEnd]
+set_case_analysis 0 [get_ports scan_mode]
+set design_moves [regexp -all -inline -line {^\[INFO RSZ-00(?:34|35|36|37|38|39|51)\].*$} $design_log]
+set locked [eco_legalize $snapshot]
 set moved [eco_changed_cells $snapshot]
 global_connect
 check_supply
@@ -115,7 +145,12 @@ check_macros
 check_keepout
 
 set displacement 0
+set new_cells 0
 foreach inst $moved {
+    if {![dict exists $snapshot [$inst getName]]} {
+        incr new_cells
+        continue
+    }
     lassign [dict get $snapshot [$inst getName]] master x y
     lassign [$inst getLocation] new_x new_y
     set displacement [expr {max($displacement, abs($new_x - $x) + abs($new_y - $y))}]
@@ -134,7 +169,7 @@ foreach net [$block getNets] {
 lassign [eco_route $nets $build_dir/reports/revb_outline_drc.rpt] rerouted retries violations rounds
 save_stage 5_outline
 
-write_report revb_outline.txt "$outline_summary\nstrip_cells [llength $moved]\n\
+write_report revb_outline.txt "$outline_summary\nstrip_cells [expr {[llength $moved] - $new_cells}]\n\
 strip_area_um2 [format %.1f $strip_area]\nlocked_during_legalization $locked\n\
-largest_move_um [format %.3f [expr {double($displacement) / $dbu}]]\nnets_rerouted $rerouted\nrouting_retries $retries\nrounds_at_markers $rounds\ndrc $violations"
+largest_move_um [format %.3f [expr {double($displacement) / $dbu}]]\nnew_cells $new_cells\ndesign_repair [join $design_moves {; }]\nnets_rerouted $rerouted\nrouting_retries $retries\nrounds_at_markers $rounds\ndrc $violations"
 check_result outline_drc [expr {$violations == 0}] "$violations violations, markers in $build_dir/reports/revb_outline_drc.rpt"
