@@ -85,10 +85,59 @@ global_connect
 save_stage 5_eco
 
 eco_extract 5_eco $build_dir/revb_after.spef
+
+# a buffer that repair_design adds has no parasitics until it is routed: in
+# run 21 the two scan-enable leaf nets that it had split broke the slew limit
+# once routed (49 pins at up to 0.47 ns at sign-off). Design repair therefore
+# runs again on the extracted result, and its changes are legalized, routed
+# and extracted, until it changes nothing, in at most three rounds
+set design_rounds 0
+set design_moves {}
+while {1} {
+    set round_snapshot [eco_snapshot]
+    global_route -start_incremental
+    utl::teeStringBegin
+    repair_design
+    set design_log [utl::teeStringEnd]
+    set round_changed [eco_changed_cells $round_snapshot]
+    if {[llength $round_changed] == 0} {
+        global_route -end_incremental
+        break
+    }
+    if {$design_rounds >= 3} {
+        flow_fail "design repair still changes [llength $round_changed] cells after $design_rounds rounds on the routed result"
+    }
+    incr design_rounds
+    lappend design_moves {*}[regexp -all -inline -line {^\[INFO RSZ-00(?:34|35|38|39|51)\].*$} $design_log]
+    eco_legalize $round_snapshot
+    set round_changed [eco_changed_cells $round_snapshot]
+    lassign [eco_route [eco_nets_of $round_changed] $build_dir/reports/revb_eco_drc.rpt] \
+        round_rerouted round_retries violations round_marks
+    incr rerouted $round_rerouted
+    incr retries $round_retries
+    incr rounds $round_marks
+    global_connect
+    save_stage 5_eco
+    eco_extract 5_eco $build_dir/revb_after.spef
+    if {$violations != 0} {
+        break
+    }
+}
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $base_names [$inst getName]]} {
+        incr added
+    }
+}
+set instance_summary "base_instances [dict size $base_names]\nadded_instances $added\nadded_allowed $allowed"
+check_result added_instances_final [expr {$added <= $allowed}] \
+    "$added added to the base's [dict size $base_names] instances without fillers, at most $allowed"
+
 set after [timing_summary]
 puts $after
 set moves [regexp -all -inline -line {^\[INFO RSZ-00(?:32|38|45|51)\].*$} $repair_log]
 write_report revb_eco.txt "cells changed [llength $changed], locked during legalization $locked\n\
 root and trunk cells kept $frozen_clock\nnon-default rule taken off $ndr_nets nets\n$instance_summary\n[join $moves \n]\n\
+design repair rounds on the routed result $design_rounds\n[join $design_moves \n]\n\
 nets rerouted $rerouted\nrouting retries $retries\nrounds at the markers $rounds\ndrc $violations\nbefore, extracted\n$before\nafter, extracted\n$after"
 check_result eco_drc [expr {$violations == 0}] "$violations violations, markers in $build_dir/reports/revb_eco_drc.rpt"
