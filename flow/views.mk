@@ -57,7 +57,7 @@ views:
 			$(VIEW_WORK)/reports/ir/; \
 	done
 
-	@$(PYTHON) flow/views.py check $(VIEW_ARGS) --dir $(VIEW_WORK) --design $(VIEW_DESIGN) \
+	@$(PYTHON) flow/views.py check $(VIEW_ARGS) --dir $(VIEW_WORK) --design $(VIEW_DESIGN) --cell $(DESIGN) \
 		--signal-layers $(VIEW_SIGNAL_LAYERS)
 	@rm -rf $(VIEW_DIR)
 	@mv $(VIEW_WORK) $(VIEW_DIR)

@@ -174,6 +174,7 @@ def describe(args, signoff_corner):
 def check(args):
     folder = pathlib.Path(args.dir)
     design = args.design
+    cell = args.cell or design
     rails = set(args.rails)
     signal_layers = set(args.signal_layers)
     problems = []
@@ -197,11 +198,11 @@ def check(args):
             problems.append(f"{design}.pins.csv: no signal pin")
 
     if f"{design}.lef" not in missing:
-        lef_pins, obstructions = lef_macro(folder / f"{design}.lef", design)
+        lef_pins, obstructions = lef_macro(folder / f"{design}.lef", cell)
         signal = {name for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
         supply = {name for name, pin in lef_pins.items() if pin["use"] in ("POWER", "GROUND")}
         if not lef_pins:
-            problems.append(f"{design}.lef: no macro {design} with pins")
+            problems.append(f"{design}.lef: no macro {cell} with pins")
         if signal != pins:
             problems.append(f"{design}.lef: signal pins differ from the pin table: {sorted(signal ^ pins)[:6]}")
         if supply != rails:
@@ -214,10 +215,10 @@ def check(args):
 
     for name, with_supply in ((f"{design}.v", False), (f"{design}.pg.v", True)):
         if name not in missing:
-            ports, module = verilog_ports(folder / name, design)
+            ports, module = verilog_ports(folder / name, cell)
             wanted = pins | rails if with_supply else pins
             if ports is None:
-                problems.append(f"{name}: module {module}, not {design}")
+                problems.append(f"{name}: module {module}, not {cell}")
             elif ports != wanted:
                 problems.append(f"{name}: ports differ from the pin table{' and supply' if with_supply else ''}: "
                                 f"{sorted(ports ^ wanted)[:6]}")
@@ -227,9 +228,9 @@ def check(args):
         name = f"lib/{design}_{corner}.lib"
         if name in missing:
             continue
-        library, cell, lib_pins, arcs[corner] = liberty_cell(folder / name)
-        if library != f"{design}_{corner}" or cell != design:
-            problems.append(f"{name}: library {library}, cell {cell}")
+        library, lib_cell, lib_pins, arcs[corner] = liberty_cell(folder / name)
+        if library != f"{design}_{corner}" or lib_cell != cell:
+            problems.append(f"{name}: library {library}, cell {lib_cell}")
         if lib_pins - rails != pins:
             problems.append(f"{name}: pins differ from the pin table: {sorted((lib_pins - rails) ^ pins)[:6]}")
         empty = [arc for arc, count in arcs[corner].items() if count == 0]
@@ -294,6 +295,7 @@ def main():
         if name == "check":
             command.add_argument("--dir", required=True)
             command.add_argument("--design", required=True)
+            command.add_argument("--cell", help="the module and cell name, if not the design's (revision B keeps the base's)")
             command.add_argument("--signal-layers", nargs="+", required=True)
     args = parser.parse_args()
     return inputs(args) if args.command == "inputs" else check(args)

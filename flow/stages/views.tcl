@@ -3,6 +3,9 @@ source flow/lib/common.tcl
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 set signoff_dir $::env(SIGNOFF_DIR)
+# files are named by the revision (magdalena_toa_revb for revision B), while
+# the cell keeps the module's name, which both revisions share
+set view_name $::env(DESIGN)
 
 source $platform_dir/liberty_suppressions.tcl
 foreach lef [platform_lefs] {
@@ -18,16 +21,16 @@ if {[$block getName] ne $design} {
 }
 
 # one corner's model
-set model_sdc $view_dir/sdc/$design.func.model.sdc
+set model_sdc $view_dir/sdc/$view_name.func.model.sdc
 if {$::env(VIEW_STEP) eq "model"} {
     read_spef $signoff_dir/parasitics/$corner.spef
     read_sdc $model_sdc
-    write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/lib/${design}_$corner.lib
+    write_timing_model -library_name ${view_name}_$corner -cell_name $design $view_dir/lib/${view_name}_$corner.lib
     exit 0
 }
 
 # abstract
-write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+write_abstract_lef -bloat_occupied_layers $view_dir/$view_name.lef
 
 # netlists without the physical-only cells
 set physical_only {}
@@ -38,8 +41,8 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical_only $view_dir/$design.v
-write_verilog -include_pwr_gnd -remove_cells $physical_only $view_dir/$design.pg.v
+write_verilog -remove_cells $physical_only $view_dir/$view_name.v
+write_verilog -include_pwr_gnd -remove_cells $physical_only $view_dir/$view_name.pg.v
 
 # pin table, each edge in the order of its pins
 set dbu [$block getDbUnitsPerMicron]
@@ -74,7 +77,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-set handle [open $view_dir/$design.pins.csv w]
+set handle [open $view_dir/$view_name.pins.csv w]
 puts $handle "pin,direction,edge,layer,x_um,y_um,width,height"
 foreach row [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $rows]]] {
     puts $handle [lindex $row 2]
