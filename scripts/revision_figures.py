@@ -138,10 +138,11 @@ def main():
     revb = Revision(args.revb, args.revb_clock)
     rows = []
 
-    def row(name, a, b, form, unit="", change=True):
+    def row(name, a, b, form, unit="", change=True, change_unit=None):
         text_a = form.format(a) + unit
         text_b = form.format(b) + unit
-        text_c = (("+" if b - a >= 0 else "") + form.format(b - a) + unit) if change else ""
+        unit_c = unit if change_unit is None else change_unit
+        text_c = (("+" if b - a >= 0 else "") + form.format(b - a) + unit_c) if change else ""
         rows.append([name, text_a, text_b, text_c])
 
     rows.append(["sign-off verdict", str(base.verdict).upper(), str(revb.verdict).upper(), ""])
@@ -168,8 +169,9 @@ def main():
         row(f"aspect ratio, {what}", base.figure(f"{what}_width_um") / base.figure(f"{what}_height_um"),
             revb.figure(f"{what}_width_um") / revb.figure(f"{what}_height_um"), "{:.3f}")
     row("utilization at the start", start_utilization(args.base_floorplan) * 100,
-        start_utilization(args.revb_outline) * 100, "{:.2f}", "%")
-    row("utilization at the end", base.figure("utilisation_pct"), revb.figure("utilisation_pct"), "{:.2f}", "%")
+        start_utilization(args.revb_outline) * 100, "{:.2f}", "%", change_unit=" points")
+    row("utilization at the end", base.figure("utilisation_pct"), revb.figure("utilisation_pct"), "{:.2f}", "%",
+        change_unit=" points")
     row("placed standard cells", base.figure("placed_cells"), revb.figure("placed_cells"), "{:,.0f}")
     row("standard-cell area", base.figure("cell_area_um2"), revb.figure("cell_area_um2"), "{:,.1f}", " um2")
     count, base_count, allowed = added(args.revb_eco)
