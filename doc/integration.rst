@@ -2,73 +2,99 @@ Integration
 ===========
 
 ``magdalena_toa`` is delivered as a hard block with ten ``fakeram_256x64``
-macros inside. Its signal pins lie on the west, north and east edges, and the
+macros inside, in two revisions of the same netlist: the base and revision B
+(``magdalena_toa_revb``), which leaves a strip along the east edge to the
+east neighbour. The signal pins lie on the west, north and east edges, and the
 south edge has none. The supply enters from bumps directly above the block,
-which land on its M9 straps. Signals are routed on M1 to M7 and M8 and M9
-carry only the supply.
+which land on its M9 straps. Signals are routed on M1 to M7, and M8 and M9
+carry only the supply. Both revisions keep the module name ``magdalena_toa``
+and its ports, so the top level instantiates either one the same way; its
+views are written into ``build/views/magdalena_toa/`` and
+``build/views/magdalena_toa_revb/``.
 
-The signed-off base is run 18 (``make signoff`` of ``5dd4b76`` with the
-stages of run 16), whose verdict was SIGNOFF PASS. Its views are written by
-``make views`` from that run. The tables of pin positions, clock latencies
-and view sizes below were taken from run 10's views, as each table's Run
-column says. The outline and the pin placement have not changed since run 10
-(the floorplan holds the frozen outline), while the clock latencies of run 18
-differ from run 10's by a few picoseconds (``reports/clock_report.txt`` of
-the run gives them per corner). Revision B is not signed off and has no
-views yet.
+The figures below are those of run 20, ``make signoff`` on a clean checkout
+of the release commit with an empty build folder, and of its views. The
+tables of ports, clock latency, supply pins and bump feed points were printed
+by ``scripts/integration_tables.py`` from each revision's views::
+
+  python3 scripts/integration_tables.py --views build/views/magdalena_toa --design magdalena_toa \
+      --clock-report build/magdalena_toa/reports/clock_report.txt --bumps signoff/magdalena_toa.bumps.toml
 
 Outline
 -------
 
-Coordinates are in um from the lower-left corner of the die.
+Coordinates are in um from the lower-left corner of the die. Revision B
+differs from the base only in the east edge.
 
-=============================  ==================================================  ======
-Item                           Value                                               Run
-=============================  ==================================================  ======
-die                            231.120 x 138.240 um                                10
-core                           226.800 x 133.920 um, lower-left at (2.160, 2.160)  10
-monitor keep-out               24 x 24 um at the south-west corner of the die      10
-signal layers                  M1 to M7, pins on M4 (west, east) and M5 (north)    10
-supply layers                  M8 and M9, supply pins on M9                        10
-=============================  ==================================================  ======
+=============================  ==================================================  ====================================
+Item                           Base                                                Revision B
+=============================  ==================================================  ====================================
+die                            231.120 x 138.240 um (31,950 um2)                   219.024 x 138.240 um (30,278 um2)
+core                           226.800 x 133.920 um, lower-left at (2.160, 2.160)  214.704 x 133.920 um, same corner
+aspect ratio, die              1.67                                                1.58
+monitor keep-out               24 x 24 um at the south-west corner of the die      the same
+signal layers                  M1 to M7, pins on M4 (west, east) and M5 (north)    the same
+supply layers                  M8 and M9, supply pins on M9                        the same
+=============================  ==================================================  ====================================
 
 Ports
 -----
 
-The positions below are those of run 10's routed database (``final.odb``)
-and are the centres of the pin shapes. West and east pins are M4 shapes of
-0.192 x 0.024 um reaching in from the edge, centred at x = 0.096 and
-x = 231.024 um. North pins are M5 shapes of 0.024 x 0.192 um centred at
-y = 138.144 um. Buses run in bit order, south to north on the west and east
-edges and west to east on the north edge. The pin table of the views gives
-every pin.
+The positions are the centres of the pin shapes in the pin table of the
+views (``magdalena_toa.pins.csv``). West and east pins are M4 shapes reaching
+in from the edge, and north pins are M5 shapes reaching down from it. Buses
+run in bit order, south to north on the west and east edges and west to east
+on the north edge. The base's table:
 
-==================  =======================  ===  =====  ===================  ================  ==============
-Pins                Interface                Dir  Edge   First centre (um)    Last centre (um)  Pitch (um)
-==================  =======================  ===  =====  ===================  ================  ==============
-``chest_valid``     channel-estimate stream  in   west   y = 27.996
-``chest_last``                               in   west   y = 29.580
-``chest_ready``                              out  west   y = 31.164
-``chest_data``                               in   west   y = 32.748 (bit 0)   y = 132.060 (63)  1.536 to 1.584
-``scan_mode``       scan controls            in   north  x = 48.492
-``scan_en``                                  in   north  x = 49.452
-``scan_in``         scan chain inputs        in   north  x = 50.412 (bit 0)   x = 57.132 (7)    0.96
-``ring_in_valid``   register ring input      in   north  x = 89.628
-``ring_in_data``                             in   north  x = 90.588 (bit 0)   x = 104.988 (15)  0.96
-``core_rst_n``      clocks and resets        in   north  x = 109.788
-``core_clk``                                 in   north  x = 113.628
-``reg_clk``                                  in   north  x = 117.468
-``reg_rst_n``                                in   north  x = 121.308
-``ring_out_valid``  register ring output     out  north  x = 125.148
-``ring_out_data``                            out  north  x = 126.108 (bit 0)  x = 140.508 (15)  0.96
-``scan_out``        scan chain outputs       out  north  x = 193.452 (bit 0)  x = 200.172 (7)   0.96
-``rpt_valid``       report stream            out  east   y = 34.572
-``rpt_ready``                                in   east   y = 35.628
-``rpt_data``                                 out  east   y = 36.684 (bit 0)   y = 103.692 (63)  1.056 to 1.104
-==================  =======================  ===  =====  ===================  ================  ==============
+==================  ===  =====  ===================  ================  ==============
+Pins                Dir  Edge   First centre (um)    Last centre (um)  Pitch (um)
+==================  ===  =====  ===================  ================  ==============
+``chest_valid``     in   west   y = 27.996
+``chest_last``      in   west   y = 29.580
+``chest_ready``     out  west   y = 31.164
+``chest_data``      in   west   y = 32.748 (bit 0)   y = 132.060 (63)  1.536 to 1.584
+``scan_mode``       in   north  x = 48.492
+``scan_en``         in   north  x = 49.452
+``scan_in``         in   north  x = 50.412 (bit 0)   x = 57.132 (7)    0.960
+``ring_in_valid``   in   north  x = 89.628
+``ring_in_data``    in   north  x = 90.588 (bit 0)   x = 104.988 (15)  0.960
+``core_rst_n``      in   north  x = 109.788
+``core_clk``        in   north  x = 113.628
+``reg_clk``         in   north  x = 117.468
+``reg_rst_n``       in   north  x = 121.308
+``ring_out_valid``  out  north  x = 125.148
+``ring_out_data``   out  north  x = 126.108 (bit 0)  x = 140.508 (15)  0.960
+``scan_out``        out  north  x = 193.452 (bit 0)  x = 200.172 (7)   0.960
+``rpt_valid``       out  east   y = 34.572
+``rpt_ready``       in   east   y = 35.628
+``rpt_data``        out  east   y = 36.684 (bit 0)   y = 103.692 (63)  1.056 to 1.104
+==================  ===  =====  ===================  ================  ==============
 
-The table holds the 189 signal pins of run 10: 67 on the west edge, 56 on the
-north edge and 66 on the east edge.
+=====  =====  =============  ================  ====
+Edge   Layer  Shape (um)     Centre line (um)  Pins
+=====  =====  =============  ================  ====
+east   M4     0.192 x 0.024  x = 231.024       66
+north  M5     0.024 x 0.192  y = 138.144       56
+west   M4     0.192 x 0.024  x = 0.096         67
+=====  =====  =============  ================  ====
+
+189 signal pins: 67 west, 56 north, 66 east
+
+Interfaces: ``chest_*`` is the channel-estimate stream, ``scan_*`` the scan
+controls and chains, ``ring_*`` the register ring, ``core_*`` and ``reg_*``
+the clocks and resets, and ``rpt_*`` the report stream.
+
+Revision B has the same pins in the same order at the same y (west and east)
+and x (north) positions; only the east pins move in with the edge, by
+12.096 um:
+
+=====  =====  =============  ================  ====
+Edge   Layer  Shape (um)     Centre line (um)  Pins
+=====  =====  =============  ================  ====
+east   M4     0.192 x 0.024  x = 218.928       66
+north  M5     0.024 x 0.192  y = 138.144       56
+west   M4     0.192 x 0.024  x = 0.096         67
+=====  =====  =============  ================  ====
 
 ``scan_mode`` and ``scan_en`` must be held low in functional operation.
 ``rpt_data[63:59]`` (report flags 7 to 3) are constant zero.
@@ -86,18 +112,64 @@ core clock   core_clk    888.8 ps         10 ns         27 ps setup, 8 ps hold
 ring clock   reg_clk     5 ns             10 ns         27 ps setup, 8 ps hold
 ===========  ==========  ===============  ============  ======================
 
-The clock trees start at the clock ports. Their latency from the port to the
-registers and macros, rising edge, is given below as the timing models give
-it, with the mean over the registers that the port budgets are counted from.
-The clock port is driven ideally in these figures.
+The clock trees start at the clock ports. The first table of each revision
+gives the latency from the port to the registers and macros, rising edge, as
+the timing models give it (the shortest and the longest clock tree path),
+with the clock port driven ideally. The second gives the clock report's
+arrivals at each group of sinks, which the port budgets are counted from
+(the mean over the registers). The clock report times the layout with the
+block's SDC, whose driving cell at the clock port and derates the models
+leave out, so its arrivals lie above the models' figures.
 
-=======  ========================  ========================  ===
-Corner   core_clk min, mean, max   reg_clk min, mean, max    Run
-=======  ========================  ========================  ===
-SS       309, 345, 394 ps          228, 249, 267 ps          10
-TT       228, 262, 305 ps          172, 188, 202 ps          10
-FF       183, 215, 255 ps          140, 154, 167 ps          10
-=======  ========================  ========================  ===
+Base, run 20:
+
+======  ===============  ==============
+Corner  core_clk, model  reg_clk, model
+======  ===============  ==============
+SS      323 to 410 ps    214 to 250 ps
+TT      243 to 315 ps    161 to 189 ps
+FF      197 to 263 ps    131 to 156 ps
+======  ===============  ==============
+
+======  ========  =========  =====  ======================  =====
+Corner  Clock     Sinks      Count  Arrival min, mean, max  Skew
+======  ========  =========  =====  ======================  =====
+slow    core_clk  stream     128    396, 413, 425 ps        29 ps
+slow    core_clk  registers  6363   375, 406, 447 ps        72 ps
+slow    core_clk  macros     10     415, 434, 446 ps        31 ps
+slow    reg_clk   ring       35     265, 268, 271 ps        6 ps
+slow    reg_clk   registers  529    254, 267, 279 ps        25 ps
+fast    core_clk  stream     128    237, 256, 268 ps        30 ps
+fast    core_clk  registers  6363   224, 249, 284 ps        60 ps
+fast    core_clk  macros     10     256, 272, 284 ps        28 ps
+fast    reg_clk   ring       35     161, 164, 167 ps        6 ps
+fast    reg_clk   registers  529    151, 161, 171 ps        20 ps
+======  ========  =========  =====  ======================  =====
+
+Revision B, run 21 (not a release run; see Revisions):
+
+======  ===============  ==============
+Corner  core_clk, model  reg_clk, model
+======  ===============  ==============
+SS      323 to 409 ps    214 to 250 ps
+TT      242 to 314 ps    161 to 189 ps
+FF      197 to 262 ps    131 to 156 ps
+======  ===============  ==============
+
+======  ========  =========  =====  ======================  =====
+Corner  Clock     Sinks      Count  Arrival min, mean, max  Skew
+======  ========  =========  =====  ======================  =====
+slow    core_clk  stream     128    398, 416, 430 ps        31 ps
+slow    core_clk  registers  6363   374, 406, 446 ps        72 ps
+slow    core_clk  macros     10     414, 434, 445 ps        31 ps
+slow    reg_clk   ring       35     263, 266, 271 ps        8 ps
+slow    reg_clk   registers  529    254, 268, 279 ps        24 ps
+fast    core_clk  stream     128    239, 256, 269 ps        30 ps
+fast    core_clk  registers  6363   223, 249, 283 ps        60 ps
+fast    core_clk  macros     10     254, 271, 283 ps        28 ps
+fast    reg_clk   ring       35     159, 162, 167 ps        8 ps
+fast    reg_clk   registers  529    151, 161, 171 ps        20 ps
+======  ========  =========  =====  ======================  =====
 
 Both resets are active low, asserted asynchronously and released through
 two-stage synchronizers in each clock domain. Both clocks must run while
@@ -126,37 +198,60 @@ Power
 -----
 
 The block has one supply domain with the nets ``VDD`` and ``VSS``. Its supply
-pins are the M9 straps, which run the height of the core.
+pins are the M9 straps, which run the height of the core. Revision B drops
+the straps east of its edge.
 
-======  =====  ======  ==================================  ======================  ===
-Net     Layer  Width   Strap centres                       Extent                  Run
-======  =====  ======  ==================================  ======================  ===
-VDD     M9     2.0 um  x = 9.16 + 10 k um, k = 0 to 21     y = 2.151 to 136.089    10
-VSS     M9     2.0 um  x = 4.16 + 10 k um, k = 0 to 22     y = 2.151 to 136.089    10
-======  =====  ======  ==================================  ======================  ===
+Base, run 20:
+
+===  =====  =====  =======================================  ====================
+Net  Layer  Width  Strap centres                            Extent
+===  =====  =====  =======================================  ====================
+VDD  M9     2 um   22 from x = 9.16 to 219.16, pitch 10 um  y = 2.151 to 136.089
+VSS  M9     2 um   23 from x = 4.16 to 224.16, pitch 10 um  y = 2.151 to 136.089
+===  =====  =====  =======================================  ====================
+
+Revision B, run 21:
+
+===  =====  =====  =======================================  ====================
+Net  Layer  Width  Strap centres                            Extent
+===  =====  =====  =======================================  ====================
+VDD  M9     2 um   21 from x = 9.16 to 209.16, pitch 10 um  y = 2.151 to 136.089
+VSS  M9     2 um   22 from x = 4.16 to 214.16, pitch 10 um  y = 2.151 to 136.089
+===  =====  =====  =======================================  ====================
 
 The supply comes from 16 um bumps on a 40 um checkerboard, six columns by four
 rows, 12 on each net. Each bump is centred on a strap of its own net, and the
 drop analysis feeds the supply along that strap under the pad. The
-floorplan chapter (Bumps) derives the pattern. The sign-off configuration
-holds the feed points, which equal those of run 10's final straps.
+floorplan chapter (Bumps) derives the pattern. The sign-off configuration of
+each revision holds the feed points, which ``make signoff`` checks against
+the final straps. Both revisions have the same points: revision B's
+easternmost column (VSS at x = 214.16 um) still lies on a strap west of its
+edge, and its pad reaches 3.1 um past the die edge over the strip.
 
-=====================  ====================================================  ====================================================
-Row centre             VDD bumps, x centre                                   VSS bumps, x centre
-=====================  ====================================================  ====================================================
-y = 9.12 um            9.16, 89.16, 169.16                                   54.16, 134.16, 214.16
-y = 49.12 um           49.16, 129.16, 209.16                                 14.16, 94.16, 174.16
-y = 89.12 um           9.16, 89.16, 169.16                                   54.16, 134.16, 214.16
-y = 129.12 um          49.16, 129.16, 209.16                                 14.16, 94.16, 174.16
-=====================  ====================================================  ====================================================
+===  ==========  ========================================
+Net  Strap       Feed points, 2 um apart
+===  ==========  ========================================
+VDD  x = 9.16    y = 3.12 to 17.12; y = 81.12 to 97.12
+VDD  x = 49.16   y = 41.12 to 57.12; y = 121.12 to 135.12
+VDD  x = 89.16   y = 3.12 to 17.12; y = 81.12 to 97.12
+VDD  x = 129.16  y = 41.12 to 57.12; y = 121.12 to 135.12
+VDD  x = 169.16  y = 3.12 to 17.12; y = 81.12 to 97.12
+VDD  x = 209.16  y = 41.12 to 57.12; y = 121.12 to 135.12
+VSS  x = 14.16   y = 41.12 to 57.12; y = 121.12 to 135.12
+VSS  x = 54.16   y = 3.12 to 17.12; y = 81.12 to 97.12
+VSS  x = 94.16   y = 41.12 to 57.12; y = 121.12 to 135.12
+VSS  x = 134.16  y = 3.12 to 17.12; y = 81.12 to 97.12
+VSS  x = 174.16  y = 41.12 to 57.12; y = 121.12 to 135.12
+VSS  x = 214.16  y = 3.12 to 17.12; y = 81.12 to 97.12
+===  ==========  ========================================
 
-======================================  ===================================  ===
-Figure                                  Value                                Run
-======================================  ===================================  ===
-power, workload at the typical corner   73.4 mW, of which 56.7 mW in macros  18
-static drop at 0.7 V, VDD               1.45% (10.1 mV), limit 3%            18
-static drop at 0.7 V, VSS               1.48% (10.4 mV), limit 3%            18
-======================================  ===================================  ===
+======================================  ===================================  ===================================
+Figure                                  Base, run 20                         Revision B, run 21
+======================================  ===================================  ===================================
+power, workload at the typical corner   73.4 mW, of which 56.7 mW in macros  73.5 mW
+static drop at 0.7 V, VDD               1.45% (10.1 mV), limit 3%            1.45% (10.1 mV)
+static drop at 0.7 V, VSS               1.48% (10.4 mV), limit 3%            1.49% (10.4 mV)
+======================================  ===================================  ===================================
 
 The power and the drop are estimates, because the macros have a typical view
 only and their power is the specification's 2.5 mW each.
@@ -165,11 +260,12 @@ Views
 -----
 
 ``make views`` writes the hand-off views of a finished run into
-``build/views/magdalena_toa/``. It needs the run's ``final.odb`` and
+``build/views/magdalena_toa/``, and ``make views VIEW_DESIGN=magdalena_toa_revb``
+those of revision B into ``build/views/magdalena_toa_revb/``; ``make signoff``
+runs both. It needs the run's ``final.odb`` and
 ``final.gds`` and the output of its sign-off run, and it stops when any of
 them is missing or when the sign-off run read another database or GDS.
-On a copy of run 10's build and sign-off folders it took 187 to 207 s in
-three runs, with four OpenROAD threads.
+In run 20 it took 149 s for the base, with eight OpenROAD threads.
 
 =====================================  ====================================================================
 File                                   Made by
@@ -196,7 +292,7 @@ File                                   Made by
 
 The netlists leave out the physical-only cells (fillers, decaps, taps), as
 the flow's own final netlist does. The netlist without supply pins equals
-that netlist in run 10.
+that netlist in run 20.
 
 The abstract holds every signal pin, the supply pins on the M9 straps, and an
 obstruction over the whole outline on each layer that the layout uses, M1 to
@@ -228,13 +324,13 @@ cover shift mode. Shift timing at the top uses the netlist, the parasitics
 and ``sdc/magdalena_toa.shift.sdc``. The sign-off SDCs name the block's own
 register pins as references of the port delays, so they serve only in a
 session that holds the block's netlist. The kit's extraction rules have one
-process corner, so the three parasitics files of run 10 are the same
-extraction. The models' cell area (16,820 um2 in run 10) is the sum of the
+process corner, so the three parasitics files of run 20 are the same
+extraction. The models' cell area (17,256 um2 for the base in run 20) is the sum of the
 cells' Liberty areas and not the outline.
 
 ``make views`` checks what it wrote before it moves the folder into place.
 The pin table, the abstract, both netlists and each model must name the same
-signal pins (189 in run 10). The abstract must hold ``VDD`` and ``VSS`` and no
+signal pins (189 in run 20). The abstract must hold ``VDD`` and ``VSS`` and no
 signal pin above M7. Each model must hold setup, hold, clock-to-output and
 clock latency arcs, and the models' SDC must hold no ``set_driving_cell``.
 
@@ -287,23 +383,35 @@ the release reaches the synchronizers of both domains within that time. The
 block is timed with derates of 5% on cells and nets and 10% on the macros,
 which have a typical view only.
 
-In run 10 the hold check from ``scan_in[3]`` missed by 17.6 ps at the slow
-corner, which the top must make up until the block is repaired.
+Run 10 missed the hold check from ``scan_in[3]`` by 17.6 ps at the slow
+corner. The flow now repairs every data input against a hold budget 30 ps
+tighter than the sign-off's. In run 20 the base's hold slack is positive in
+both modes at every corner (+4.7 ps at worst, at the fast corner), so the top
+need not make up anything beyond the budgets above. Revision B's hold slack in run 21 was +5.0 ps at worst, within 2 ps of the base's at every corner.
+
 
 Revisions
 ---------
 
-Revision B (``magdalena_toa_revb``) gives the east neighbour a strip along the
-east edge. Its core east edge moves west to the width that gives the 55%
-starting utilization, about x = 212.465 um, which is 51/55 of the base core
-width from the core's west edge. The macros, the clock root and the west and
-north pins stay where they are. The east pins move in with the edge and keep
-their order. The revision B difference note gives its outline, pin positions
-and budgets.
+A top level chooses one revision; both hold the module ``magdalena_toa`` with
+the same ports, function, scan chains and port budgets. For the top level
+they differ in:
 
-The views of revision B are written by the same rule, from its own build
-folder and sign-off output::
+- the outline: revision B's die is 12.096 um narrower (219.024 um), and the
+  strip east of it belongs to the east neighbour;
+- the east pins, which lie on revision B's east edge at x = 218.928 um, at
+  the base's y positions and in the base's order;
+- the supply pins: revision B has one VDD and one VSS M9 strap fewer at the
+  east end; the bump feed points are the same;
+- timing inside the block: revision B's worst setup slack at the slow corner
+  is +5.0 ps against the base's +21.4 ps, and its hold slack is within 2 ps of
+  the base's at every corner (run 21); the clock latencies differ by under
+  1 ps;
+- the views, in ``build/views/magdalena_toa_revb/``, named
+  ``magdalena_toa_revb.*``.
 
-  make views VIEW_DESIGN=magdalena_toa_revb
-
-They land in ``build/views/magdalena_toa_revb/``.
+Revision B is not signed off (see the revision B difference note, Status):
+its figures here are those of run 21, which reached the sign-off command but
+failed it on 49 scan-enable pins over the slew limit, and its views are run
+21's, written after the fix to their names. They show the top level what
+revision B's outline, pins, supply and latency are, and are not a hand-off.

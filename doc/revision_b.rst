@@ -50,10 +50,13 @@ instead of 16.5 um.
 
 The height cannot shrink with the width. The macro columns, the west pins and
 the north pins are frozen, and they span the base's height, so only the east
-edge moves. The aspect ratio therefore falls from about 1.7 to 1.55 for the
-die, and revision B's setup gives the targets check 1.56 for it, with the
-same tolerance of 0.03. Revision B keeps the base's limits and has outline
-goals of its own (Design review, DR10).
+edge moves. The aspect ratio therefore falls from 1.67 to 1.58 for the die
+and from 1.69 to 1.60 for the core. Revision B's setup gives the targets
+check 1.59 for both, with the base's tolerance of 0.03, and holds its core to
+the 55% outline of the frozen netlist (214.704 x 133.920 um), as the base's
+setup holds the base's core to the outline frozen at RTL freeze. Revision B
+keeps the base's limits and has outline goals of its own (Design review,
+DR10).
 
 Rows that reach the old east edge are cut at the new one. Every row there
 ends in a tap cell used as an end cap, which moves to the new row end in its
@@ -140,7 +143,14 @@ supply, on a strap west of the edge that moved, and on any router violation.
 The eco stage extracts the routed database in a session of its own, repairs
 it with ``repair_design`` and setup and hold repair at both corners against
 that extraction (5 ps margins, as in the base's repair stage), legalizes the
-changed cells with the others locked, and routes their nets again. It counts
+changed cells with the others locked, and routes their nets again. Before
+that routing it takes the clock tree's non-default rule (double spacing) off
+the 110 nets that carry it. Read back from the outline stage's database, the
+router flagged those nets' pins beside the rails, 294 of 303 markers, and
+cleared none of them in twelve passes (run 19); without the rule the same
+routing converged in four passes (run 21). The wires keep the spacing they
+were routed with, and only the nets routed again in this stage (12 in run
+21) get the technology's default rule. It counts
 the instances that the base's database does not hold, filler cells left out,
 and fails when they exceed 3% of the base's instances without filler cells.
 The goal in the sign-off configuration is taken of run 16's base, which
@@ -187,8 +197,8 @@ Item                 Fails when
 ``tests/cases/revision_compare_faults`` plants one fault at a time in a copy of
 revision B's database (a macro moved by one grid step, a north pin moved by one
 pitch, the core root buffer moved by four sites, two east pins swapped, the die
-and core widened by 40 sites, 3.1% new instances) and expects each item to
-fail::
+and core widened by 40 sites, and new instances numbering 3.1% of revision B's
+instances with fillers, 12,502 in run 21) and expects each item to fail::
 
   bash tests/cases/revision_compare_faults/run.sh build/magdalena_toa/final.odb \
       build/magdalena_toa_revb/final.odb
@@ -196,11 +206,112 @@ fail::
 Status
 ------
 
-Revision B has not been built to its GDS. In run 17 the outline cut, the
-placement of the strip cells and the first passes of the routing ran on run
-15's database, and in run 18 the outline stage stopped on its strap check
-until the fix that followed it (``runs/revision-b-trial.rst``). Its timing,
-drop, utilization at the end, added instances, wire length, power and clock
-figures, the comparison with the base and its views are therefore not
-available, and every difference that this note should list beyond the
-outline is open.
+Revision B has been built to its GDS and through the sign-off command, but it
+is not signed off. In the release run (run 20, ``7d27e4d``) its outline
+stage passed and its repair stage, which repeated run 19's, was stopped by
+hand before it ended (``runs/release-1.0.rst``), so that run has no revision B
+layout. Runs 19, 21 and 22 (``runs/revision-b.rst``) found the causes and
+took revision B through its GDS; they ran on run 16's base, which equals run
+20's figure for figure, and are not release runs. Its misses stand in
+``signoff/pending``.
+
+Run 21 (``make revb`` of ``83a062c`` on run 16's base, whose every figure
+equals run 20's) is the first revision B to reach its GDS. The sign-off
+command's verdict was::
+
+    SIGNOFF FAIL magdalena_toa_revb (not signed off): 27 passed; failed: frozen, electrical, record; not applicable: antenna, rebuilt, levels, faults
+    fail listed: 2 frozen.except names that match no change: VDD, VSS
+    fail slew/func/SS: 49 pins over; worst u_report/formed$_SDFF_PP0_/SE 0.467 ns (at most 0.32), ...
+    error run: runs/signoff.csv has no row for magdalena_toa_revb: run once with --record, and commit it
+
+- ``frozen``: the supply pins kept their shapes, so their exception matched
+  nothing; the table now excepts only the east pins (``1f73058``).
+- ``electrical``: 49 scan-enable pins of ``u_report``, ``u_zoom`` and
+  ``u_refine`` cells in the strip channel reached 0.47 ns against 0.32 ns, in
+  every mode and corner. The repair stage found the two leaf nets over the
+  limit on the extracted outline database and split each with a buffer, but a
+  new net has no parasitics until it is routed, and once routed the two new
+  nets (58 and 57 loads, 21 and 35 fF of wire) were still over. The repair
+  stage now repairs design rules again on the extracted routed result until
+  design repair changes nothing (``c4284ec``); ``1f73058`` also runs design
+  repair in the outline stage before the routing, which found nothing to
+  repair on the placement's estimate (run 22).
+- ``record``: run 21 ran the sign-off command without ``--record``, and
+  ``runs/signoff.csv`` had no revision B row yet; a recorded run writes it.
+
+The project's checks on run 21: scan shift through all eight chains of
+revision B's netlist, the clock report, the bump sites (equal to the
+committed points), and the comparison with the base passed. The targets
+check failed on its floorplan part, which still held revision B's core to the
+base's frozen outline and its aspect to 1.56 (core 1.603); revision B's setup
+now holds its core to the 55% outline and the aspect of die and core to 1.59
+within 0.03 (``1f73058``). The views stopped because the layout and model
+sessions named revision B's files after the base; they are now named by the
+revision (``b27a6a8``), and run 21's views then passed their check.
+
+The figures in which revision B differs from the base, printed by
+``scripts/revision_figures.py`` from run 20's base and run 21's revision B.
+Setup TNS is the sum of the negative slacks over the endpoints of the
+sign-off run's timing table; the clock report's skew is the spread of the
+arrivals at the registers from the root::
+
+  ====================================================  ====================  ================================  ============
+  Figure                                                Base                  Revision B                        Change
+  ====================================================  ====================  ================================  ============
+  sign-off verdict                                      PASS                  FAIL
+  setup WNS, func, SS                                   21.4 ps               5.0 ps                            -16.5 ps
+  setup TNS, func, SS                                   0.0 ps                0.0 ps                            +0.0 ps
+  setup WNS, func, TT                                   155.0 ps              182.1 ps                          +27.1 ps
+  setup TNS, func, TT                                   0.0 ps                0.0 ps                            +0.0 ps
+  setup WNS, func, FF                                   219.4 ps              240.6 ps                          +21.2 ps
+  setup TNS, func, FF                                   0.0 ps                0.0 ps                            +0.0 ps
+  setup WNS, shift, SS                                  422.7 ps              421.3 ps                          -1.5 ps
+  setup TNS, shift, SS                                  0.0 ps                0.0 ps                            +0.0 ps
+  setup WNS, shift, TT                                  580.3 ps              580.3 ps                          +0.0 ps
+  setup TNS, shift, TT                                  0.0 ps                0.0 ps                            +0.0 ps
+  setup WNS, shift, FF                                  662.9 ps              662.8 ps                          -0.1 ps
+  setup TNS, shift, FF                                  0.0 ps                0.0 ps                            +0.0 ps
+  hold WNS, func, SS                                    23.2 ps               22.9 ps                           -0.3 ps
+  hold WNS, func, TT                                    10.8 ps               12.8 ps                           +2.0 ps
+  hold WNS, func, FF                                    4.7 ps                5.0 ps                            +0.3 ps
+  hold WNS, shift, SS                                   23.2 ps               22.9 ps                           -0.3 ps
+  hold WNS, shift, TT                                   10.8 ps               12.8 ps                           +2.0 ps
+  hold WNS, shift, FF                                   4.7 ps                5.0 ps                            +0.3 ps
+  static drop, VDD                                      1.45% (10.1 mV)       1.45% (10.1 mV)                   +0.00 points
+  static drop, VSS                                      1.48% (10.4 mV)       1.49% (10.4 mV)                   +0.01 points
+  die                                                   231.120 x 138.240 um  219.024 x 138.240 um
+  die area                                              31,950 um2            30,278 um2                        -1,672 um2
+  core                                                  226.800 x 133.920 um  214.704 x 133.920 um
+  aspect ratio, die                                     1.672                 1.584                             -0.088
+  aspect ratio, core                                    1.694                 1.603                             -0.090
+  utilization at the start                              52.06%                55.00%                            +2.94 points
+  utilization at the end                                57.65%                60.89%                            +3.24 points
+  placed standard cells                                 80,368                80,373                            +5
+  standard-cell area                                    10,383.6 um2          10,384.4 um2                      +0.9 um2
+  instances added to the base's                                               5 of at most 2517 (3% of 83,918)
+  wire length                                           385,723 um            406,664 um                        +20,941 um
+  vias                                                  752,425               774,169                           +21,744
+  power, workload, typical corner                       73.44 mW              73.50 mW                          +0.06 mW
+  leakage power                                         1.551 mW              1.551 mW                          +0.000 mW
+  clock skew at the registers (sign-off)                70.8 ps               70.5 ps                           -0.2 ps
+  port skew (sign-off)                                  20.9 ps               21.0 ps                           +0.1 ps
+  clock slew (sign-off)                                 32.5 ps               39.5 ps                           +7.0 ps
+  mean clock latency, core_clk, SS                      376.2 ps              376.4 ps                          +0.3 ps
+  mean clock latency, reg_clk, SS                       246.7 ps              246.7 ps                          +0.1 ps
+  mean clock latency, core_clk, TT                      284.3 ps              284.3 ps                          -0.0 ps
+  mean clock latency, reg_clk, TT                       184.5 ps              184.5 ps                          +0.1 ps
+  mean clock latency, core_clk, FF                      232.1 ps              232.0 ps                          -0.2 ps
+  mean clock latency, reg_clk, FF                       149.6 ps              149.6 ps                          +0.1 ps
+  skew at the registers, core_clk, fast (clock report)  60.0 ps               59.7 ps                           -0.3 ps
+  skew at the registers, reg_clk, fast (clock report)   19.9 ps               19.9 ps                           +0.0 ps
+  skew at the registers, core_clk, slow (clock report)  72.3 ps               72.0 ps                           -0.3 ps
+  skew at the registers, reg_clk, slow (clock report)   24.8 ps               24.3 ps                           -0.5 ps
+  ====================================================  ====================  ================================  ============
+
+Revision B's worst setup slack (+5.0 ps at the slow corner) is 16.5 ps below
+the base's: the moved strip cells put 27.1 ps more on the refine unit's
+paths, which the repair stage took back by threshold swaps to the 5 ps
+margin. Wire length rose by 5.4% with the full reroute of the narrower core.
+The drop is the base's within 0.01 points, since the grid west of the edge
+and the bumps are unchanged. Five instances were added (two slew buffers and
+three hold buffers).

@@ -123,7 +123,10 @@ that a run of the same design gave SIGNOFF OPEN. Their record is
 SIGNOFF PASS with an empty pending list: setup +21.4 ps and hold +4.7 ps at
 worst, static drop VDD 1.45% and VSS 1.48%, no router violation and no DRC
 marker in a judged rule in the windows that the deck ran on. Its record is
-``runs/closure.rst``. Revision B has not been through the sign-off command.
+``runs/closure.rst``. The release run, run 20 (``7d27e4d``, a clean checkout
+with an empty build folder), gave the base the same verdict and every figure
+again (``runs/release-1.0.rst``). Revision B's sign-off configuration is
+``signoff/magdalena_toa_revb.toml``; the difference note gives its verdicts.
 
 Project checks
 --------------
@@ -239,6 +242,16 @@ Case                                     Fault                                  
   bash tests/cases/bump_sites_faults/run.sh build/magdalena_toa/final.odb
   bash tests/cases/grid_trial_faults/run.sh build/magdalena_toa/4_cts.odb build/signoff/magdalena_toa/power/instances.tsv
 
+  bash tests/cases/revision_compare_faults/run.sh build/magdalena_toa/final.odb build/magdalena_toa_revb/final.odb
+  bash tests/cases/views_faults/run.sh build/views/magdalena_toa
+  bash tests/cases/unannotated_spef/run.sh build/magdalena_toa/final.odb
+  bash tests/cases/floorplan_south_pin/run.sh build/magdalena_toa/3_3_place_gp.odb
+
 The first four cases passed on the databases of run 8 (``3_place.odb`` for
 the first three, ``final.odb`` for the bump sites). The grid trial case
-passed on run 8's ``4_cts.odb`` with the power table of run 12.
+passed on run 8's ``4_cts.odb`` with the power table of run 12. The
+comparison case passed on run 21's revision B against run 16's base, each of
+its six faults failing its own item; the views case passed on run 10's views,
+and the SPEF case on run 10's database (the routed timing loss record). The
+south pin case (also ``make test_floorplan_check``) passed on run 20's
+``3_3_place_gp.odb``.

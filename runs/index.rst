@@ -6,7 +6,10 @@ in functional mode, with 5% derates and 27 ps setup uncertainty; placed
 figures use estimated wire parasitics and ideal clocks, and the synthesis
 figure has no wires at all. Routed rows give the sign-off command's figures
 from extracted parasitics, with hold at its worst corner and the DRC markers
-that it judges in the windows that the deck ran on.
+that it judges in the windows that the deck ran on. Revision B rows give
+revision B's figures; run 19's are those of its repair stage before the
+repair, since it did not finish, and run 20's row is the base's (its
+revision B part is in its record).
 
 =====  ==========================  ===============  ========  =========  ========  ========  =====  ===================  ======================================
 Run    Commit / database           Stage            WNS (ps)  TNS (ns)   Hold      Overflow  DRC    Area (cells, um2)    Record
@@ -29,4 +32,8 @@ Run    Commit / database           Stage            WNS (ps)  TNS (ns)   Hold   
 16     3245674, clean checkout     GDS              +21.4     0          +4.7      0         0      n/a                  closure
 17     runs 10 and 15, final.odb   revision B cut   n/a       n/a        n/a       n/a       n/a    n/a                  revision-b-trial
 18     5dd4b76, run 16's build     make signoff     +21.4     0          +4.7      0         0      80,368 / 10,384      closure
+19     2aa4602, run 16's build     revision B       -27.1     -0.119     +4.8      n/a       n/a    n/a                  revision-b
+20     7d27e4d, clean checkout     make signoff     +21.4     0          +4.7      0         0      80,368 / 10,384      release-1.0
+21     83a062c, run 19's build     revision B       +5.0      0          +5.0      0         0      80,373 / 10,384      revision-b
+22     c4284ec, run 19's build     revision B       running                                                           revision-b
 =====  ==========================  ===============  ========  =========  ========  ========  =====  ===================  ======================================

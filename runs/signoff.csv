@@ -13,3 +13,5 @@ magdalena_toa,setup_slack_ns,0.021427
 magdalena_toa,synth_cells,71027
 magdalena_toa,timed_endpoints,29256
 magdalena_toa,wire_length_um,385723
+magdalena_toa_revb,bench_estimate_cycles,48783
+magdalena_toa_revb,synth_cells,71027

@@ -7,51 +7,83 @@ finds the first-path region against the noise floor, zooms twice into it with
 a Bluestein chirp-z transform and refines the delay with Newton iterations.
 One 64-bit report (delay, power, quality, flags) leaves the block per
 estimate. It is implemented flat in ASAP7 at 1.125 GHz (888.8 ps, slow
-corner) with ten 256x64 SRAM macros.
+corner) with ten 256x64 SRAM macros, in two revisions of one netlist: the
+base (`magdalena_toa`) and revision B (`magdalena_toa_revb`), an ECO on the
+base's routed database that gives the east neighbour a strip along the east
+edge.
 
-![routed layout](runs/routed.png)
+<img src="runs/routed.png" alt="routed layout of the base" width="480">
 
-The picture is the routed base design of run 16: the five macro columns, the
-pins on the west, north and east edges and the keep-out at the south-west
-corner.
+The picture is the routed base of run 20: the five macro columns, the pins on
+the west, north and east edges and the keep-out at the south-west corner.
+`runs/routed_revb.png` is revision B beside it.
 
-## Targets and results
+## Release 1.0
 
-The base revision (`magdalena_toa`) is signed off: run 18, `make signoff` on
-a clean checkout of `5dd4b76`, gave SIGNOFF PASS and every project check of the base passed; its
-revision B steps failed (see Status).
-Run 18 ran in the build folder of run 16 (`make signoff` of `3245674` on a
-clean checkout with an empty build folder). The commits between them change
-no input of a flow stage, so every stage from synthesis to the GDS was fresh
-by its key and was taken from run 16, while the sign-off command, the
-project's checks and the views ran again. Revision B (`magdalena_toa_revb`) is
-not signed off; see Status.
+Release 1.0 is commit `7d27e4d`. Its figures come from run 20,
+`SIGNOFF_RECORD=1 make signoff` on a clean checkout of `7d27e4d` with an
+empty build folder (`runs/release-1.0.rst`); every figure in this README is
+that run's.
 
-| Target | Limit | Measured | Status | Run |
-|---|---|---|---|---|
-| Setup, func, slow corner | >= 0 at 888.8 ps | +21.4 ps, TNS 0 (run 10: -25.7 ps) | met | 18 |
-| Setup, func, typical and fast corners | >= 0 | +155.0 ps, +219.4 ps | met | 18 |
-| Setup, shift, slow, typical and fast corners | >= 0 at 10 ns | +422.7 ps, +580.3 ps, +662.9 ps | met | 18 |
-| Hold, func and shift, slow, typical and fast corners | >= 0 | +23.2 ps, +10.8 ps, +4.7 ps in both modes (run 10: -17.6 ps slow) | met | 18 |
-| Slew, capacitance, fanout | Liberty and SDC | no pin over; worst slew 0.304 ns of 0.32 ns | met | 18 |
-| Clocks: tree, slew, port skew | sign-off limits | passed; skew 70.8 ps at the registers, port skew 20.9 ps, clock slew 32.5 ps | met | 18 |
-| Estimate cycles (816 subcarriers, 2 zooms, 6 iterations) | <= 50,000 | 48,783 | met | 18 |
-| Starting utilization | 51% at RTL freeze | 50.97% at freeze (run 10); 52.06% in the frozen outline after the report-driven RTL change | met at freeze | 18 |
-| Outline, long edges north and south | about 1.7:1, die at most 31,951 um2 | die 231.120 x 138.240 um (1.67, 31,950 um2), core 226.800 x 133.920 um (1.69) | met | 18 |
-| Final utilization | recorded | 57.6% | | 18 |
-| South-west keep-out | 24 x 24 um | no cell and no signal wire in it | met | 18 |
-| Pin edges, revision B line | chest west, ring north, rpt east, none south | 56 north, 67 west, 66 east, none south; no north pin east of 212.465 um | met | 18 |
-| Signals on M1 to M7, power on M8 and M9 | | no signal above M7 | met | 18 |
-| SLVT share | <= 35% of cells | 23.0% (18,456 of 80,368 standard cells) | met | 18 |
-| Scan | 8 chains, equal within 2% | 7 of 860 and 1 of 854 flip-flops, lockup latch on chain 7, shift simulation passes on the final netlist | met | 18 |
-| Clock gating in every unit | every unit | every unit | met | 18 |
-| Static IR drop per rail | <= 3%, 2.5 mW per macro, bumps on M9 | VDD 1.45% (10.1 mV), VSS 1.48% (10.4 mV) (run 10: 5.31%, 2.89%) | met | 18 |
-| Power, workload at the typical corner | recorded | 73.4 mW, 56.7 mW of it in the macros (an estimate: the macros have a typical view only) | | 18 |
-| DRC | no class beyond a stock block's | no marker in a judged rule in the 68 of 336 windows that the deck ran on | met in the windows run | 18 |
-| LVS, routing, antennas | clean | LVS and routing pass, no router violation; the kit has no antenna rules | met | 18 |
-| Bench, coverage, mutants, gate-level simulation | sign-off bars | 12 of 12 runs; lines 99.6%, branches 98.1%; mutants 27 of 30 and 17 of 20; both netlists from four starts | met | 18 |
-| Equivalence, RTL comparison, crossings, structure | sign-off checks | all pass | met | 18 |
-| Revision B | the same targets, 55% at the start, at most 3% added instances | not built through make signoff | open | 17 |
+- **Base (`magdalena_toa`): signed off.** SIGNOFF PASS, every project check
+  passed, and the views were written and checked.
+- **Revision B (`magdalena_toa_revb`): not signed off.** Run 20 built its outline (the 55% core, rows, grid, east pins, strip cells
+  placed and every net routed again without a router violation), but its
+  repair stage was stopped by hand after it had repeated run 19's stage,
+  whose routing does not converge; the sign-off command and six of the
+  project's checks therefore failed for want of a layout. The causes found in
+  runs 19 and 21 are fixed in later commits (see Status).
+
+Commits after the release change revision B's stages and views only
+(`83a062c`, `1f73058`, `c4284ec`, `b27a6a8`) and the records; the base's
+stages are the release's. Their revision B runs (21 and 22) are trials on the
+base of run 16, which equals run 20's, and their figures stand in the
+revision B difference note and `runs/revision-b.rst`, not here.
+
+## Targets and results, base (run 20)
+
+| Target | Limit | Measured | Status |
+|---|---|---|---|
+| Setup, func, slow corner | >= 0 at 888.8 ps | +21.4 ps, TNS 0 | met |
+| Setup, func, typical and fast corners | >= 0 | +155.0 ps, +219.4 ps, TNS 0 | met |
+| Setup, shift, slow, typical and fast corners | >= 0 at 10 ns | +422.7 ps, +580.3 ps, +662.9 ps, TNS 0 | met |
+| Hold, func and shift, slow, typical and fast corners | >= 0 | +23.2 ps, +10.8 ps, +4.7 ps in both modes | met |
+| Slew, capacitance, fanout | Liberty and SDC | no pin over; worst slew 0.311 ns of 0.32 ns | met |
+| Clocks: tree, slew, port skew | sign-off limits | passed; skew 70.8 ps at the registers, port skew 20.9 ps, clock slew 32.5 ps | met |
+| Estimate cycles (816 subcarriers, 2 zooms, 6 iterations) | <= 50,000 | 48,783 | met |
+| Starting utilization | 51% at RTL freeze | 50.97% at freeze (run 10); 52.06% in the frozen outline after the report-driven RTL change | met at freeze |
+| Outline, long edges north and south | about 1.7:1, die at most 31,951 um2 | die 231.120 x 138.240 um (1.67, 31,950 um2), core 226.800 x 133.920 um (1.69) | met |
+| Final utilization | recorded | 57.65% | |
+| South-west keep-out | 24 x 24 um | no cell and no signal wire in it | met |
+| Pin edges, revision B line | chest west, ring north, rpt east, none south | 56 north, 67 west, 66 east, none south; no north pin east of 212.465 um | met |
+| Signals on M1 to M7, power on M8 and M9 | | no signal above M7 | met |
+| SLVT share | <= 35% of cells | 23.0% (18,456 of 80,368 standard cells) | met |
+| Scan | 8 chains, equal within 2% | 7 of 860 and 1 of 854 flip-flops, lockup latch on chain 7, shift simulation passes on the final netlist | met |
+| Clock gating in every unit | every unit | every unit | met |
+| Static IR drop per rail | <= 3%, 2.5 mW per macro, bumps on M9 | VDD 1.45% (10.1 mV), VSS 1.48% (10.4 mV) | met |
+| Power, workload at the typical corner | recorded | 73.4 mW, 56.7 mW of it in the macros (an estimate: the macros have a typical view only) | |
+| DRC | no class beyond a stock block's | no marker in a judged rule in the 68 of 336 windows that the deck ran on | met in the windows run |
+| LVS, routing, antennas | clean | LVS and routing pass, no router violation; the kit has no antenna rules | met |
+| Bench, coverage, mutants, gate-level simulation | sign-off bars | 12 of 12 runs; lines 99.6%, branches 98.1%; mutants 27 of 30 and 17 of 20; both netlists from four starts | met |
+| Equivalence, RTL comparison, crossings, structure | sign-off checks | all pass | met |
+| Views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, pins, reports | written and checked (`make views`) | met |
+
+## Targets and results, revision B (run 20)
+
+Revision B is not signed off in the release run, so this table gives what
+run 20 measured before its repair stage was stopped; everything after the
+outline stage was not measured in that run.
+
+| Target | Limit | Measured in run 20 | Status |
+|---|---|---|---|
+| Starting utilization | 55% of the frozen netlist's area | 55.00% | met |
+| Outline | east edge moved west, height and other edges the base's; die at most 30,278 um2 | die 219.024 x 138.240 um (1.58, 30,278 um2), core 214.704 x 133.920 um (1.60) | met |
+| Macros, clock root, west and north pins | frozen | the outline stage's checks passed (no strap west of the edge moved, no root or trunk cell east of it, no fixed cell in the strip); the comparison did not run | not judged |
+| East pins | on the new edge, in order | 66 pins moved in with the edge; the comparison did not run | not judged |
+| Strip cells | placed west of the edge | 5,637 cells, largest move 87.2 um, legal; every signal net routed again without a router violation | met |
+| Timing, drop, DRC, LVS and every other sign-off check | the base's limits | not measured: the repair stage was stopped, and the sign-off command failed for want of a layout | open |
+| Added instances | at most 3% of the base's 83,918 | 5 at the repair stage | not judged at the end |
+| Views | as for the base | not written | open |
 
 ## RTL freeze
 
@@ -67,34 +99,35 @@ over its two existing stages. The RTL is frozen again at `59bf112`, with
 
 ## Status
 
-Closed for the base: every check of the sign-off command in both modes at all
-corners, with the routed repair stage in the chain to the GDS, and the
-project's checks (scan shift through all eight chains of the final netlist,
-four-state reset, targets, clock report, bump sites, revision B readiness)
-and the hand-off views (`make views`, `doc/integration.rst`). The records of
-the closure are `runs/closure.rst` (runs 15, 16 and 18),
-`runs/eco-routing-trial.rst` (run 14), `runs/routed-timing-loss.rst` (run 13)
-and `runs/grid-vss-trial.rst` (run 12).
+Closed for the base, in the release run: every check of the sign-off command
+in both modes at all corners, with the routed repair stage in the chain to
+the GDS; the project's checks (scan shift through all eight chains of the
+final netlist, four-state reset, targets, clock report, bump sites, revision
+B readiness); and the hand-off views (`make views`, `doc/integration.rst`).
 
 Open:
 
-- Revision B is not built through `make signoff`. Its scripts
-  (`make revb`, `signoff/magdalena_toa_revb.toml`,
-  `scripts/compare_revisions.tcl`, `doc/revision_b.rst`) are in, but
-  run 17 reached only the outline cut and part of the routing, and in run 18
-  its outline stage stopped on its own strap check, because the grid script
-  resets a variable that the revision B floorplan uses; that is fixed and
-  the stage now passes its checks up to the routing, but it has not been run
-  through (`runs/revision-b-trial.rst`). Revision B has no sign-off verdict,
-  no comparison result and no views, its misses stand in `signoff/pending`,
-  and the difference note carries only its outline.
-- Release 1.0 is not made: it needs both revisions through one `make signoff`
-  from an empty build folder.
-- The DRC deck samples 68 of the die's 336 windows; the others were not run.
-- In run 16 the routed design had one fast-corner hold endpoint at -0.5 ps
-  before the repair stage, which mended it.
+- Revision B is not signed off. In the release run its repair stage was
+  stopped (above). Run 19 showed that the stage's routing stood at 303
+  markers at the clock nets' non-default rule (fixed in `83a062c`); run 21,
+  with that fix, reached the GDS and the sign-off command, which failed on 49
+  scan-enable pins over the slew limit (0.47 ns against 0.32 ns), on a
+  frozen-table exception that matched nothing, and on the missing record row;
+  the targets check failed on two items of its own setup, and the views on
+  their file names. Each has a fix in `1f73058`, `c4284ec` or `b27a6a8`
+ ; run 22, which has them all, was still running when this README was written. Its misses stand in `signoff/pending`, and the difference note
+  (`doc/revision_b.rst`) gives every figure of run 21 against the base.
+- Release 1.0 holds the base only: a release with both revisions needs one
+  `make signoff` of a commit with those fixes, on a clean checkout with an
+  empty build folder (about four hours on eight threads).
+- The DRC deck runs on 68 of the die's 336 windows, as the sign-off command
+  samples a die of this size; the other windows were not run.
+- In run 16 (and so in run 20) the routed base had one fast-corner hold
+  endpoint at -0.5 ps before the repair stage, which mended it (+4.7 ps).
 - Six mutants survive the bench; `doc/verification.rst` names them and shows
   why no port can tell them from the design (two by argument only).
+- The power and the drop are estimates: the macros have a typical timing view
+  only and their power is the specification's 2.5 mW each.
 
 The block is flat, so flat timing across a hierarchy does not arise.
 
