@@ -146,7 +146,7 @@ fast    reg_clk   ring       35     161, 164, 167 ps        6 ps
 fast    reg_clk   registers  529    151, 161, 171 ps        20 ps
 ======  ========  =========  =====  ======================  =====
 
-Revision B, run 21 (not a release run; see Revisions):
+Revision B, run 22 (not a release run; see Revisions):
 
 ======  ===============  ==============
 Corner  core_clk, model  reg_clk, model
@@ -210,7 +210,7 @@ VDD  M9     2 um   22 from x = 9.16 to 219.16, pitch 10 um  y = 2.151 to 136.089
 VSS  M9     2 um   23 from x = 4.16 to 224.16, pitch 10 um  y = 2.151 to 136.089
 ===  =====  =====  =======================================  ====================
 
-Revision B, run 21:
+Revision B, run 22:
 
 ===  =====  =====  =======================================  ====================
 Net  Layer  Width  Strap centres                            Extent
@@ -246,7 +246,7 @@ VSS  x = 214.16  y = 3.12 to 17.12; y = 81.12 to 97.12
 ===  ==========  ========================================
 
 ======================================  ===================================  ===================================
-Figure                                  Base, run 20                         Revision B, run 21
+Figure                                  Base, run 20                         Revision B, run 22
 ======================================  ===================================  ===================================
 power, workload at the typical corner   73.4 mW, of which 56.7 mW in macros  73.5 mW
 static drop at 0.7 V, VDD               1.45% (10.1 mV), limit 3%            1.45% (10.1 mV)
@@ -387,7 +387,7 @@ Run 10 missed the hold check from ``scan_in[3]`` by 17.6 ps at the slow
 corner. The flow now repairs every data input against a hold budget 30 ps
 tighter than the sign-off's. In run 20 the base's hold slack is positive in
 both modes at every corner (+4.7 ps at worst, at the fast corner), so the top
-need not make up anything beyond the budgets above. Revision B's hold slack in run 21 was +5.0 ps at worst, within 2 ps of the base's at every corner.
+need not make up anything beyond the budgets above. Revision B's hold slack in run 22 was +5.0 ps at worst, within 2 ps of the base's at every corner.
 
 
 Revisions
@@ -405,13 +405,15 @@ they differ in:
   east end; the bump feed points are the same;
 - timing inside the block: revision B's worst setup slack at the slow corner
   is +5.0 ps against the base's +21.4 ps, and its hold slack is within 2 ps of
-  the base's at every corner (run 21); the clock latencies differ by under
+  the base's at every corner (run 22); the clock latencies differ by under
   1 ps;
 - the views, in ``build/views/magdalena_toa_revb/``, named
   ``magdalena_toa_revb.*``.
 
-Revision B is not signed off (see the revision B difference note, Status):
-its figures here are those of run 21, which reached the sign-off command but
-failed it on 49 scan-enable pins over the slew limit, and its views are run
-21's, written after the fix to their names. They show the top level what
-revision B's outline, pins, supply and latency are, and are not a hand-off.
+Revision B is not signed off in release 1.0 (see the revision B difference
+note, Status): the release run has no revision B layout. Its figures here
+are those of run 22, a trial run of a later commit on the same base, which
+passed every check of the sign-off command but the record and every project
+check, views included; run 23 wrote its record. Its views are run 22's. They
+show the top level what revision B's outline, pins, supply and latency are,
+and become a hand-off once a release run has built and signed off revision B.

@@ -150,7 +150,13 @@ router flagged those nets' pins beside the rails, 294 of 303 markers, and
 cleared none of them in twelve passes (run 19); without the rule the same
 routing converged in four passes (run 21). The wires keep the spacing they
 were routed with, and only the nets routed again in this stage (12 in run
-21) get the technology's default rule. It counts
+21) get the technology's default rule. A buffer that design repair adds has
+no parasitics until it is routed, so the stage then repairs design rules
+again on the extracted routed result, legalizes, routes and extracts what
+that changed, and repeats until design repair changes nothing, in at most
+three rounds (one in run 22). The outline stage also runs design repair on
+the placement's estimate before the routing, with the test enables free as
+in the base's placement; it found nothing in run 22. It counts
 the instances that the base's database does not hold, filler cells left out,
 and fails when they exceed 3% of the base's instances without filler cells.
 The goal in the sign-off configuration is taken of run 16's base, which
@@ -163,8 +169,9 @@ Sign-off
 sites of revision B, and has the base's modes, ports, allowed structures and
 crossings. Its synthesized netlist is the base's. Its ``[frozen]`` table
 starts from the base's final database and keeps the logic, the ports, the pin
-order and the pin shapes. The pin shapes of the east pins (``rpt_*``) and of
-the supply pins, which are the M9 straps, are excepted. Two goals of its own
+order and the pin shapes. Only the east pins' shapes (``rpt_*``) are
+excepted; the frozen check found no change in the supply pins, the M9
+straps, in run 21, so they are not excepted. Two goals of its own
 bound the die area to the 55% outline (30,278 um2) and the added instances to
 3% of the base's instances without filler cells. ``make signoff`` builds revision B after the base and runs the sign-off
 command and the project's checks on it, the targets check with revision B's
@@ -207,13 +214,13 @@ Status
 ------
 
 Revision B has been built to its GDS and through the sign-off command, but it
-is not signed off. In the release run (run 20, ``7d27e4d``) its outline
+is not signed off in the release. In the release run (run 20, ``7d27e4d``) its outline
 stage passed and its repair stage, which repeated run 19's, was stopped by
 hand before it ended (``runs/release-1.0.rst``), so that run has no revision B
 layout. Runs 19, 21 and 22 (``runs/revision-b.rst``) found the causes and
 took revision B through its GDS; they ran on run 16's base, which equals run
-20's figure for figure, and are not release runs. Its misses stand in
-``signoff/pending``.
+20's figure for figure, and are not release runs. The pending list holds no
+revision B row: run 22 left no miss but the record, which run 23 wrote.
 
 Run 21 (``make revb`` of ``83a062c`` on run 16's base, whose every figure
 equals run 20's) is the first revision B to reach its GDS. The sign-off
@@ -249,8 +256,31 @@ within 0.03 (``1f73058``). The views stopped because the layout and model
 sessions named revision B's files after the base; they are now named by the
 revision (``b27a6a8``), and run 21's views then passed their check.
 
+Run 22 (``make revb`` with the fixes of ``1f73058`` and ``c4284ec``, on the
+same base) took revision B through its GDS again. The sign-off command
+passed every check but three, and those three failed only on rows of the
+pending list that nothing failed under any more (the slew and frozen rows
+of run 21) and on the record, which held no revision B figures::
+
+    fail pending/slew/*: nothing fails under the pending row magdalena_toa_revb:electrical:slew/*: remove the row
+    fail pending/listed: nothing fails under the pending row magdalena_toa_revb:frozen:listed: remove the row
+    fail listed: 12 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2, die_area_um2, excepted_endpoints, exceptions and 7 more
+
+The scan shift through all eight chains, the targets check (22 of 22), the
+clock report, the bump sites, the comparison with the base (6 of 6) and the
+views passed. Run 23 then ran the sign-off command with ``--record`` on run
+22's layout and the emptied pending list (``d2371bd``), which wrote revision
+B's figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS magdalena_toa_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+So revision B as the current commits build it is signed off by the command
+on run 22's layout, but not in a release run: release 1.0 (run 20) has no
+revision B layout, and a release of both revisions needs one ``make
+signoff`` from a clean checkout with an empty build folder.
+
 The figures in which revision B differs from the base, printed by
-``scripts/revision_figures.py`` from run 20's base and run 21's revision B.
+``scripts/revision_figures.py`` from run 20's base and run 22's revision B.
 Setup TNS is the sum of the negative slacks over the endpoints of the
 sign-off run's timing table; the clock report's skew is the spread of the
 arrivals at the registers from the root::
@@ -286,16 +316,16 @@ arrivals at the registers from the root::
   aspect ratio, core                                    1.694                 1.603                             -0.090
   utilization at the start                              52.06%                55.00%                            +2.94 points
   utilization at the end                                57.65%                60.89%                            +3.24 points
-  placed standard cells                                 80,368                80,373                            +5
-  standard-cell area                                    10,383.6 um2          10,384.4 um2                      +0.9 um2
-  instances added to the base's                                               5 of at most 2517 (3% of 83,918)
-  wire length                                           385,723 um            406,664 um                        +20,941 um
-  vias                                                  752,425               774,169                           +21,744
+  placed standard cells                                 80,368                80,374                            +6
+  standard-cell area                                    10,383.6 um2          10,384.8 um2                      +1.2 um2
+  instances added to the base's                                               6 of at most 2517 (3% of 83,918)
+  wire length                                           385,723 um            406,679 um                        +20,956 um
+  vias                                                  752,425               774,198                           +21,773
   power, workload, typical corner                       73.44 mW              73.50 mW                          +0.06 mW
   leakage power                                         1.551 mW              1.551 mW                          +0.000 mW
   clock skew at the registers (sign-off)                70.8 ps               70.5 ps                           -0.2 ps
   port skew (sign-off)                                  20.9 ps               21.0 ps                           +0.1 ps
-  clock slew (sign-off)                                 32.5 ps               39.5 ps                           +7.0 ps
+  clock slew (sign-off)                                 32.5 ps               39.5 ps                           +6.9 ps
   mean clock latency, core_clk, SS                      376.2 ps              376.4 ps                          +0.3 ps
   mean clock latency, reg_clk, SS                       246.7 ps              246.7 ps                          +0.1 ps
   mean clock latency, core_clk, TT                      284.3 ps              284.3 ps                          -0.0 ps
@@ -308,10 +338,13 @@ arrivals at the registers from the root::
   skew at the registers, reg_clk, slow (clock report)   24.8 ps               24.3 ps                           -0.5 ps
   ====================================================  ====================  ================================  ============
 
-Revision B's worst setup slack (+5.0 ps at the slow corner) is 16.5 ps below
+The verdict in the table is run 22's, whose only misses were the stale
+pending rows and the missing record (above). Revision B's worst setup slack
+(+5.0 ps at the slow corner) is 16.5 ps below
 the base's: the moved strip cells put 27.1 ps more on the refine unit's
 paths, which the repair stage took back by threshold swaps to the 5 ps
 margin. Wire length rose by 5.4% with the full reroute of the narrower core.
 The drop is the base's within 0.01 points, since the grid west of the edge
-and the bumps are unchanged. Five instances were added (two slew buffers and
-three hold buffers).
+and the bumps are unchanged. Six instances were added: three slew buffers on
+scan-enable leaf nets and three hold buffers. Run 21's figures differ from
+run 22's only in those (five instances, 406,664 um of wire).

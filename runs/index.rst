@@ -35,5 +35,6 @@ Run    Commit / database           Stage            WNS (ps)  TNS (ns)   Hold   
 19     2aa4602, run 16's build     revision B       -27.1     -0.119     +4.8      n/a       n/a    n/a                  revision-b
 20     7d27e4d, clean checkout     make signoff     +21.4     0          +4.7      0         0      80,368 / 10,384      release-1.0
 21     83a062c, run 19's build     revision B       +5.0      0          +5.0      0         0      80,373 / 10,384      revision-b
-22     c4284ec, run 19's build     revision B       running                                                           revision-b
+22     c4284ec, run 19's build     revision B       +5.0      0          +5.0      0         0      80,374 / 10,385      revision-b
+23     d2371bd, run 22's layout    signoff record   +5.0      0          +5.0      0         0      80,374 / 10,385      revision-b
 =====  ==========================  ===============  ========  =========  ========  ========  =====  ===================  ======================================

@@ -1,5 +1,5 @@
-Revision B through its GDS and the sign-off command: runs 19 and 21
-===================================================================
+Revision B through its GDS and the sign-off command: runs 19, 21, 22 and 23
+===========================================================================
 
 Run 19 ran ``make revb`` of ``2aa4602`` in the build folder of run 16, whose
 base stages were fresh by their keys (the base of run 16 is the base of runs
@@ -9,8 +9,11 @@ clean; its repair stage did not finish, and the cause was mended in
 outline stage was fresh by its key and was taken from run 19, and the repair,
 finish and GDS stages ran, followed by the sign-off command and the project's
 checks on revision B (the revision B steps of ``scripts/signoff.sh``, run one
-by one). Neither run is a release run; the release run is run 20
-(``runs/release-1.0.rst``).
+by one). Run 22 took the fixes of run 21's misses through the same stages,
+and run 23 ran the sign-off command with ``--record`` on run 22's layout.
+None of them is a release run; the release run is run 20
+(``runs/release-1.0.rst``). The layout picture ``runs/routed_revb.png`` is
+run 22's.
 
 Outline stage (run 19)
 ----------------------
@@ -116,3 +119,75 @@ violations, and the stage took 22 minutes::
 
 The finish stage wrote the final database with 319,289 fillers, and the GDS
 stage streamed it.
+
+Run 22
+------
+
+Run 22 ran ``make revb`` of ``1f73058`` in the same folder: the outline stage
+with design repair before the routing and revision B's own floorplan-check
+settings. Its ``make`` was stopped while the outline stage ran, to take the
+repair stage of ``c4284ec`` (design repair on the routed result) into the
+same run; the stage's OpenROAD process ran on to its end, its last check
+passed, and its done-marker was then written from the stage's key, as the
+stage's rule writes it. ``make revb`` of ``c4284ec`` then found the outline
+stage fresh and ran the repair, finish and GDS stages, and the revision B
+steps of ``scripts/signoff.sh`` ran one by one after it.
+
+The outline stage's design repair found nothing to repair on the placement's
+estimate, and the stage's report equals run 19's line for line (``new_cells
+0``, an empty ``design_repair`` line). The repair stage made run 21's repair,
+routed it the same way (414, 10, 1 and 0 violations), and then repaired
+design rules on the extracted routed result: one net was still over the
+slew limit, and one more buffer went in and was routed (100, 3 and 0
+violations); the next round found nothing. It took 40 minutes::
+
+    added_instances 6
+    added_allowed 2517
+     design repair rounds on the routed result 1
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+     nets rerouted 14
+    drc 0
+    after, extracted
+    slow  setup_wns_ps     5.0 setup_tns_ps       0.0 hold_wns_ps    22.9 hold_tns_ps      0.0
+    fast  setup_wns_ps   233.0 setup_tns_ps       0.0 hold_wns_ps     5.0 hold_tns_ps      0.0
+
+The sign-off command, run with the pending list of ``3ce9490`` (run 21's
+misses), passed every check but three, and failed those only on its stale
+rows and on the record, which held no revision B figures yet::
+
+    SIGNOFF FAIL magdalena_toa_revb (not signed off): 27 passed; failed: frozen, electrical, record; not applicable: antenna, rebuilt, levels, faults
+    fail pending/slew/*: nothing fails under the pending row magdalena_toa_revb:electrical:slew/*: remove the row
+    fail pending/listed: nothing fails under the pending row magdalena_toa_revb:frozen:listed: remove the row
+    fail listed: 12 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2, die_area_um2, excepted_endpoints, exceptions and 7 more
+    fail pending/run: nothing fails under the pending row magdalena_toa_revb:record:run: remove the row
+
+The project's checks::
+
+    SCAN SHIFT PASS: 8 chains, 6874 flops on build/magdalena_toa_revb/final.v
+    TARGETS CHECK PASS: 22 checks on build/magdalena_toa_revb/final.odb
+    CLOCK REPORT PASS
+    BUMP SITES PASS: 12 VDD and 12 VSS bumps, 6 columns by 4 rows (equal to the committed points)
+    PASS macros: 10 macros, 0 moved or turned
+    PASS west_north_pins: 123 pins, 0 changed
+    PASS clock_root: 2 ports, 208 root and trunk buffers, 0 changed
+    PASS east_pins: 66 pins moved -12.096 um, 0 misses
+    PASS utilization: 0.5500 at the start, core 214.704 x 133.920 um for 214.687 um at 0.55, east margin 2.160 um
+    PASS added_instances: 6 added to the base's 83918 instances without fillers, at most 2517
+    REVISION COMPARE PASS: 6 checks, build/magdalena_toa_revb/final.odb against build/magdalena_toa/final.odb
+    VIEWS PASS: 189 pins, 3 models, 32 files checked in build/views/magdalena_toa_revb.part
+
+Run 23
+------
+
+Run 23 is ``signoff run signoff/magdalena_toa_revb.toml --record`` of
+``d2371bd`` (the pending list emptied) on run 22's layout, in the same
+folder, with its own output folder. It wrote revision B's figures to
+``runs/signoff.csv``::
+
+    SIGNOFF PASS magdalena_toa_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: bench_estimate_cycles=48783 synth_cells=71027 die_area_um2=30278 core_area_um2=28753 cell_area_um2=10385 wire_length_um=4.0668e+05 power_mw=73.502 period_ns=0.8888 setup_slack_ns=0.004968 hold_slack_ns=0.004999 timed_endpoints=29256
+
+The DRC deck ran on 62 of revision B's 308 windows, with no marker in a
+judged rule and 31,711 markers in 16 rules that stock blocks break too. Its
+figures equal run 22's sign-off run's.

@@ -16,7 +16,7 @@ edge.
 
 The picture is the routed base of run 20: the five macro columns, the pins on
 the west, north and east edges and the keep-out at the south-west corner.
-`runs/routed_revb.png` is revision B beside it.
+`runs/routed_revb.png` is revision B, from a later run (see the difference note).
 
 ## Release 1.0
 
@@ -31,8 +31,8 @@ that run's.
   placed and every net routed again without a router violation), but its
   repair stage was stopped by hand after it had repeated run 19's stage,
   whose routing does not converge; the sign-off command and six of the
-  project's checks therefore failed for want of a layout. The causes found in
-  runs 19 and 21 are fixed in later commits (see Status).
+  project's checks therefore failed for want of a layout. The causes are
+  fixed in later commits (see Status).
 
 Commits after the release change revision B's stages and views only
 (`83a062c`, `1f73058`, `c4284ec`, `b27a6a8`) and the records; the base's
@@ -51,7 +51,7 @@ revision B difference note and `runs/revision-b.rst`, not here.
 | Slew, capacitance, fanout | Liberty and SDC | no pin over; worst slew 0.311 ns of 0.32 ns | met |
 | Clocks: tree, slew, port skew | sign-off limits | passed; skew 70.8 ps at the registers, port skew 20.9 ps, clock slew 32.5 ps | met |
 | Estimate cycles (816 subcarriers, 2 zooms, 6 iterations) | <= 50,000 | 48,783 | met |
-| Starting utilization | 51% at RTL freeze | 50.97% at freeze (run 10); 52.06% in the frozen outline after the report-driven RTL change | met at freeze |
+| Starting utilization | 51% at RTL freeze | 52.06% in the outline frozen at 51%, after the report-driven RTL change | met at freeze |
 | Outline, long edges north and south | about 1.7:1, die at most 31,951 um2 | die 231.120 x 138.240 um (1.67, 31,950 um2), core 226.800 x 133.920 um (1.69) | met |
 | Final utilization | recorded | 57.65% | |
 | South-west keep-out | 24 x 24 um | no cell and no signal wire in it | met |
@@ -87,15 +87,13 @@ outline stage was not measured in that run.
 
 ## RTL freeze
 
-The RTL was frozen at `3699be1`. At the 51% starting utilization its
-netlist (67,202 synthesized cells at BUTTERFLIES = 1) gave a die of
-231.120 x 138.240 um (31,950 um2) around a core of 226.800 x 133.920 um,
-which the limits now hold and the floorplan keeps. Routed timing then
-called for one change after freeze (run 10, `runs/first-full-pass.rst`): the
+The RTL was frozen at `3699be1`, and the outline derived from its netlist at
+the 51% starting utilization, a die of 231.120 x 138.240 um around a core of
+226.800 x 133.920 um, is held by the limits and the floorplan. Routed timing
+then called for one change after freeze (`runs/first-full-pass.rst`): the
 refine unit's taper product is split over two stages, and the chirp unit's
-over its two existing stages. The RTL is frozen again at `59bf112`, with
-71,027 synthesized cells, which fill 52.06% of the frozen core at the start
-(`runs/closure.rst`).
+over its two existing stages. The RTL is frozen again at `59bf112`; its
+71,027 synthesized cells fill 52.06% of the frozen core at the start.
 
 ## Status
 
@@ -107,23 +105,27 @@ B readiness); and the hand-off views (`make views`, `doc/integration.rst`).
 
 Open:
 
-- Revision B is not signed off. In the release run its repair stage was
-  stopped (above). Run 19 showed that the stage's routing stood at 303
-  markers at the clock nets' non-default rule (fixed in `83a062c`); run 21,
-  with that fix, reached the GDS and the sign-off command, which failed on 49
-  scan-enable pins over the slew limit (0.47 ns against 0.32 ns), on a
-  frozen-table exception that matched nothing, and on the missing record row;
-  the targets check failed on two items of its own setup, and the views on
-  their file names. Each has a fix in `1f73058`, `c4284ec` or `b27a6a8`
- ; run 22, which has them all, was still running when this README was written. Its misses stand in `signoff/pending`, and the difference note
-  (`doc/revision_b.rst`) gives every figure of run 21 against the base.
+- Revision B is not signed off in the release: run 20 has no revision B
+  layout (its repair stage was stopped, see above). The causes, found in
+  later trial runs on the same base, are fixed in `83a062c`, `1f73058`,
+  `c4284ec` and `b27a6a8`: the router's markers at the clock tree's
+  non-default rule, a slew miss on scan-enable nets that the repair stage
+  split without parasitics, two settings of revision B's own checks, and the
+  names of its views. With them, revision B reached its GDS and passed every
+  check of the sign-off command but the record, and every project check
+  in runs 22 and 23 (SIGNOFF PASS with its record written, on a trial run's
+  layout). The difference note (`doc/revision_b.rst`) and
+  `runs/revision-b.rst` give those runs' figures; they are not this README's,
+  which come from the release run only.
 - Release 1.0 holds the base only: a release with both revisions needs one
-  `make signoff` of a commit with those fixes, on a clean checkout with an
-  empty build folder (about four hours on eight threads).
+  `make signoff` of a commit with revision B's fixes, on a clean checkout with
+  an empty build folder (about four hours on eight threads).
 - The DRC deck runs on 68 of the die's 336 windows, as the sign-off command
   samples a die of this size; the other windows were not run.
-- In run 16 (and so in run 20) the routed base had one fast-corner hold
-  endpoint at -0.5 ps before the repair stage, which mended it (+4.7 ps).
+- The routed base has one fast-corner hold endpoint slightly negative before
+  the repair stage, which mends it (+4.7 ps at sign-off); the aim that routed
+  hold be positive at every corner before that stage is missed there
+  (`runs/closure.rst`).
 - Six mutants survive the bench; `doc/verification.rst` names them and shows
   why no port can tell them from the design (two by argument only).
 - The power and the drop are estimates: the macros have a typical timing view
