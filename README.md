@@ -34,9 +34,12 @@ that run's.
   project's checks therefore failed for want of a layout. The causes are
   fixed in later commits (see Status).
 
-Commits after the release change revision B's stages and views only
-(`83a062c`, `1f73058`, `c4284ec`, `b27a6a8`) and the records; the base's
-stages are the release's. Their revision B runs (21 and 22) are trials on the
+Commits after the release change revision B's stages and sign-off settings
+(`83a062c`, `1f73058`, `c4284ec`), the views' file names for revision B and
+their check (`b27a6a8`, which leave the base's views as they were), the
+pending list, two scripts that print the documents' tables
+(`scripts/integration_tables.py`, `scripts/revision_figures.py`) and the
+records; the base's stages are the release's. Their revision B runs (21 and 22) are trials on the
 base of run 16, which equals run 20's, and their figures stand in the
 revision B difference note and `runs/revision-b.rst`, not here.
 
