@@ -13,8 +13,9 @@ at 08:30 with::
     MAKE SIGNOFF FAIL: 8 of 20 steps
 
 every one of the eight in revision B. Its record of the sign-off figures is
-``runs/signoff.csv``; for revision B it holds only the two figures that a run
-without a layout gives.
+``runs/signoff.csv`` as committed with the release; for revision B it held
+only the two figures that a run without a layout gives, which run 23's
+recorded revision B figures have since replaced.
 
 Base
 ----
