@@ -334,16 +334,23 @@ signal pins (189 in run 20). The abstract must hold ``VDD`` and ``VSS`` and no
 signal pin above M7. Each model must hold setup, hold, clock-to-output and
 clock latency arcs, and the models' SDC must hold no ``set_driving_cell``.
 
-The case ``tests/cases/views_faults`` expects nine failures. ``make views``
-must stop without a sign-off output, without a database and with the sign-off
-report of another database. The check must reject copies of good views with
-a model pin renamed, a model's hold arcs renamed, a signal pin moved to M8,
-a driving cell added to the models' SDC and a timing report removed::
+The case ``tests/cases/views_faults`` expects ten failures for either
+revision. ``make views`` must stop without a sign-off output, without a
+database and with the sign-off report of another database. The check must
+reject copies of good views with a model pin renamed, a model's hold arcs
+renamed, a signal pin moved to M8, a driving cell added to the models' SDC, a
+model's cell renamed and a timing report removed::
 
   bash tests/cases/views_faults/run.sh build/views/magdalena_toa
+  bash tests/cases/views_faults/run.sh build/views/magdalena_toa_revb \
+      build/magdalena_toa_revb build/signoff/magdalena_toa_revb magdalena_toa_revb
 
-On run 10's views all nine failed as expected, and the unchanged copy
-passed.
+On run 10's views the first nine failed as expected, and the unchanged copy
+passed. The case with the renamed cell and the revision argument ran on the
+base views of the database that run 20 signed off (the same file, by its
+SHA-256, in run 16's build folder) and on run 22's revision B views: all ten
+faults failed as expected in each, with the revision's file names and the
+module's cell name, and each unchanged copy passed.
 
 Port budgets
 ------------

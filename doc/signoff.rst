@@ -225,9 +225,10 @@ Case                                     Fault                                  
                                          table of other instance names                                GRID TRIAL FAIL
 ``tests/cases/revision_compare_faults``  a moved macro, a moved north pin, a moved root buffer,       one item each, as listed in
                                          swapped east pins, a widened core, 3.1% new instances        the case
-``tests/cases/views_faults``             no sign-off output, no database, another database's report;  nine failures, as listed in
+``tests/cases/views_faults``             no sign-off output, no database, another database's report;  ten failures, as listed in
                                          a renamed model pin, renamed hold arcs, a pin on M8, a       the integration notes
-                                         driving cell in the models' SDC, a missing timing report
+                                         driving cell in the models' SDC, a renamed model cell, a
+                                         missing timing report
 ``tests/cases/unannotated_spef``         a SPEF with one net for the path class and clock branch      PATH CLASSES FAIL and
                                          scripts                                                      CLOCK BRANCHES FAIL
 ``tests/cases/floorplan_south_pin``      a pin on the south edge                                      the floorplan check's pin
@@ -244,6 +245,8 @@ Case                                     Fault                                  
 
   bash tests/cases/revision_compare_faults/run.sh build/magdalena_toa/final.odb build/magdalena_toa_revb/final.odb
   bash tests/cases/views_faults/run.sh build/views/magdalena_toa
+  bash tests/cases/views_faults/run.sh build/views/magdalena_toa_revb \
+      build/magdalena_toa_revb build/signoff/magdalena_toa_revb magdalena_toa_revb
   bash tests/cases/unannotated_spef/run.sh build/magdalena_toa/final.odb
   bash tests/cases/floorplan_south_pin/run.sh build/magdalena_toa/3_3_place_gp.odb
 
