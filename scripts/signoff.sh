@@ -152,7 +152,9 @@ if [ $revb_built -eq 1 ]; then
             record FAIL revb_bump_points "signoff/$revb.bumps.toml differs from the points of the final straps in $logs/revb_bumps.toml"
         fi
     fi
-    step revb_compare env BASE_DB=$build/final.odb REVB_DB=$revb_build/final.odb \
+    # DESIGN names the revision whose flow settings the comparison reads; make
+    # exports the base's
+    step revb_compare env DESIGN=$revb BASE_DB=$build/final.odb REVB_DB=$revb_build/final.odb \
         openroad -no_init -exit scripts/compare_revisions.tcl
     step revb_views make views VIEW_DESIGN=$revb
 else

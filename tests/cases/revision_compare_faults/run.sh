@@ -15,7 +15,7 @@ while read -r fault expected; do
         failed=$((failed + 1))
         continue
     fi
-    BASE_DB=$base REVB_DB=$work/$fault.odb openroad -no_init -exit scripts/compare_revisions.tcl > $work/$fault.log 2>&1
+    DESIGN=magdalena_toa_revb BASE_DB=$base REVB_DB=$work/$fault.odb openroad -no_init -exit scripts/compare_revisions.tcl > $work/$fault.log 2>&1
     status=$?
     line=$(grep -m 1 "^FAIL $expected:" $work/$fault.log)
     if [ $status -ne 0 ] && [ -n "$line" ]; then
