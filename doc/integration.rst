@@ -12,8 +12,9 @@ and its ports, so the top level instantiates either one the same way; its
 views are written into ``build/views/magdalena_toa/`` and
 ``build/views/magdalena_toa_revb/``.
 
-The figures below are those of run 20, ``make signoff`` on a clean checkout
-of the release commit with an empty build folder, and of its views. The
+The figures below are those of run 24, ``make signoff`` on a clean checkout
+of the commit of release 1.1 with an empty build folder, and of its views of
+both revisions. The
 tables of ports, clock latency, supply pins and bump feed points were printed
 by ``scripts/integration_tables.py`` from each revision's views::
 
@@ -121,7 +122,7 @@ arrivals at each group of sinks, which the port budgets are counted from
 block's SDC, whose driving cell at the clock port and derates the models
 leave out, so its arrivals lie above the models' figures.
 
-Base, run 20:
+Base, run 24:
 
 ======  ===============  ==============
 Corner  core_clk, model  reg_clk, model
@@ -146,7 +147,7 @@ fast    reg_clk   ring       35     161, 164, 167 ps        6 ps
 fast    reg_clk   registers  529    151, 161, 171 ps        20 ps
 ======  ========  =========  =====  ======================  =====
 
-Revision B, run 22 (not a release run; see Revisions):
+Revision B, run 24:
 
 ======  ===============  ==============
 Corner  core_clk, model  reg_clk, model
@@ -201,7 +202,7 @@ The block has one supply domain with the nets ``VDD`` and ``VSS``. Its supply
 pins are the M9 straps, which run the height of the core. Revision B drops
 the straps east of its edge.
 
-Base, run 20:
+Base, run 24:
 
 ===  =====  =====  =======================================  ====================
 Net  Layer  Width  Strap centres                            Extent
@@ -210,7 +211,7 @@ VDD  M9     2 um   22 from x = 9.16 to 219.16, pitch 10 um  y = 2.151 to 136.089
 VSS  M9     2 um   23 from x = 4.16 to 224.16, pitch 10 um  y = 2.151 to 136.089
 ===  =====  =====  =======================================  ====================
 
-Revision B, run 22:
+Revision B, run 24:
 
 ===  =====  =====  =======================================  ====================
 Net  Layer  Width  Strap centres                            Extent
@@ -246,7 +247,7 @@ VSS  x = 214.16  y = 3.12 to 17.12; y = 81.12 to 97.12
 ===  ==========  ========================================
 
 ======================================  ===================================  ===================================
-Figure                                  Base, run 20                         Revision B, run 22
+Figure                                  Base, run 24                         Revision B, run 24
 ======================================  ===================================  ===================================
 power, workload at the typical corner   73.4 mW, of which 56.7 mW in macros  73.5 mW
 static drop at 0.7 V, VDD               1.45% (10.1 mV), limit 3%            1.45% (10.1 mV)
@@ -265,7 +266,8 @@ those of revision B into ``build/views/magdalena_toa_revb/``; ``make signoff``
 runs both. It needs the run's ``final.odb`` and
 ``final.gds`` and the output of its sign-off run, and it stops when any of
 them is missing or when the sign-off run read another database or GDS.
-In run 20 it took 149 s for the base, with eight OpenROAD threads.
+In run 24 it took 143 s for each revision, with eight
+OpenROAD threads.
 
 =====================================  ====================================================================
 File                                   Made by
@@ -292,7 +294,7 @@ File                                   Made by
 
 The netlists leave out the physical-only cells (fillers, decaps, taps), as
 the flow's own final netlist does. The netlist without supply pins equals
-that netlist in run 20.
+that netlist in run 24, for each revision.
 
 The abstract holds every signal pin, the supply pins on the M9 straps, and an
 obstruction over the whole outline on each layer that the layout uses, M1 to
@@ -324,13 +326,13 @@ cover shift mode. Shift timing at the top uses the netlist, the parasitics
 and ``sdc/magdalena_toa.shift.sdc``. The sign-off SDCs name the block's own
 register pins as references of the port delays, so they serve only in a
 session that holds the block's netlist. The kit's extraction rules have one
-process corner, so the three parasitics files of run 20 are the same
-extraction. The models' cell area (17,256 um2 for the base in run 20) is the sum of the
+process corner, so the three parasitics files of run 24 are the same
+extraction. The models' cell area (17,256 um2 for the base and 17,257 um2 for revision B in run 24) is the sum of the
 cells' Liberty areas and not the outline.
 
 ``make views`` checks what it wrote before it moves the folder into place.
 The pin table, the abstract, both netlists and each model must name the same
-signal pins (189 in run 20). The abstract must hold ``VDD`` and ``VSS`` and no
+signal pins (189 in run 24, for each revision). The abstract must hold ``VDD`` and ``VSS`` and no
 signal pin above M7. Each model must hold setup, hold, clock-to-output and
 clock latency arcs, and the models' SDC must hold no ``set_driving_cell``.
 
@@ -392,9 +394,10 @@ which have a typical view only.
 
 Run 10 missed the hold check from ``scan_in[3]`` by 17.6 ps at the slow
 corner. The flow now repairs every data input against a hold budget 30 ps
-tighter than the sign-off's. In run 20 the base's hold slack is positive in
-both modes at every corner (+4.7 ps at worst, at the fast corner), so the top
-need not make up anything beyond the budgets above. Revision B's hold slack in run 22 was +5.0 ps at worst, within 2 ps of the base's at every corner.
+tighter than the sign-off's. In run 24 the hold slack of both revisions is
+positive in both modes at every corner (+4.7 ps at worst for the base and
++5.0 ps for revision B, both at the fast corner), so the top need not make up
+anything beyond the budgets above.
 
 
 Revisions
@@ -412,15 +415,10 @@ they differ in:
   east end; the bump feed points are the same;
 - timing inside the block: revision B's worst setup slack at the slow corner
   is +5.0 ps against the base's +21.4 ps, and its hold slack is within 2 ps of
-  the base's at every corner (run 22); the clock latencies differ by under
+  the base's at every corner (run 24); the clock latencies differ by under
   1 ps;
 - the views, in ``build/views/magdalena_toa_revb/``, named
   ``magdalena_toa_revb.*``.
 
-Revision B is not signed off in release 1.0 (see the revision B difference
-note, Status): the release run has no revision B layout. Its figures here
-are those of run 22, a trial run of a later commit on the same base, which
-passed every check of the sign-off command but the record and every project
-check, views included; run 23 wrote its record. Its views are run 22's. They
-show the top level what revision B's outline, pins, supply and latency are,
-and become a hand-off once a release run has built and signed off revision B.
+Both revisions are signed off in release 1.1 (run 24), and the views of
+both are that run's. Release 1.0 (run 20) signed off the base only.

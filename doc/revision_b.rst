@@ -183,8 +183,12 @@ Comparison with the base
 ``scripts/compare_revisions.tcl`` compares revision B's final database with
 the base's and fails on any item below::
 
-  BASE_DB=build/magdalena_toa/final.odb REVB_DB=build/magdalena_toa_revb/final.odb \
-      openroad -no_init -exit scripts/compare_revisions.tcl
+  DESIGN=magdalena_toa_revb BASE_DB=build/magdalena_toa/final.odb \
+      REVB_DB=build/magdalena_toa_revb/final.odb openroad -no_init -exit scripts/compare_revisions.tcl
+
+``DESIGN`` names the revision whose flow settings (the clock root list among
+them) the script reads, and must be given where a caller, such as ``make``,
+exports the base's name.
 
 ===================  ==========================================================================
 Item                 Fails when
@@ -210,17 +214,27 @@ instances with fillers, 12,502 in run 21) and expects each item to fail::
   bash tests/cases/revision_compare_faults/run.sh build/magdalena_toa/final.odb \
       build/magdalena_toa_revb/final.odb
 
+On run 24's two final databases, with the case and ``make signoff`` passing
+``DESIGN=magdalena_toa_revb`` to the comparison (``a6ad7db``), each of the six
+faults failed its item, and the unchanged databases passed all six.
+
 Status
 ------
 
-Revision B has been built to its GDS and through the sign-off command, but it
-is not signed off in the release. In the release run (run 20, ``7d27e4d``) its outline
-stage passed and its repair stage, which repeated run 19's, was stopped by
-hand before it ended (``runs/release-1.0.rst``), so that run has no revision B
-layout. Runs 19, 21 and 22 (``runs/revision-b.rst``) found the causes and
-took revision B through its GDS; they ran on run 16's base, which equals run
-20's figure for figure, and are not release runs. The pending list holds no
-revision B row: run 22 left no miss but the record, which run 23 wrote.
+Revision B is signed off in release 1.1. The release run (run 24,
+``SIGNOFF_RECORD=1 make signoff`` of ``fb7a493`` on a clean checkout with an
+empty build folder) built the base and then revision B on the base's final
+database, and gave revision B SIGNOFF PASS, every project check but the
+comparison with the base, and its views (``runs/release-1.1.rst``). The
+comparison stopped without a verdict because ``make signoff`` ran it with
+the base's flow settings; with the fix (``a6ad7db``) it passed on run 24's
+databases, and run 25, ``make signoff`` of that commit in a copy of run 24's
+build folder, passed every step. Release 1.0 (run 20, ``7d27e4d``) had no
+revision B layout: its repair stage, which repeated run 19's, was stopped by
+hand before it ended (``runs/release-1.0.rst``). Runs 19, 21 and 22
+(``runs/revision-b.rst``), on run 16's base, which equals run 20's figure
+for figure, found the causes and took revision B through its GDS; the
+pending list holds no revision B row.
 
 Run 21 (``make revb`` of ``83a062c`` on run 16's base, whose every figure
 equals run 20's) is the first revision B to reach its GDS. The sign-off
@@ -274,13 +288,12 @@ B's figures to ``runs/signoff.csv``::
 
     SIGNOFF PASS magdalena_toa_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-So revision B as the current commits build it is signed off by the command
-on run 22's layout, but not in a release run: release 1.0 (run 20) has no
-revision B layout, and a release of both revisions needs one ``make
-signoff`` from a clean checkout with an empty build folder.
+Run 24 then built revision B from a clean checkout of ``fb7a493``, which
+holds those fixes, and every stage gave run 22's reports
+(``runs/release-1.1.rst``).
 
 The figures in which revision B differs from the base, printed by
-``scripts/revision_figures.py`` from run 20's base and run 22's revision B.
+``scripts/revision_figures.py`` from run 24, which made both revisions.
 Setup TNS is the sum of the negative slacks over the endpoints of the
 sign-off run's timing table; the clock report's skew is the spread of the
 arrivals at the registers from the root::
@@ -288,7 +301,7 @@ arrivals at the registers from the root::
   ====================================================  ====================  ================================  ============
   Figure                                                Base                  Revision B                        Change
   ====================================================  ====================  ================================  ============
-  sign-off verdict                                      PASS                  FAIL
+  sign-off verdict                                      PASS                  PASS
   setup WNS, func, SS                                   21.4 ps               5.0 ps                            -16.5 ps
   setup TNS, func, SS                                   0.0 ps                0.0 ps                            +0.0 ps
   setup WNS, func, TT                                   155.0 ps              182.1 ps                          +27.1 ps
@@ -338,8 +351,7 @@ arrivals at the registers from the root::
   skew at the registers, reg_clk, slow (clock report)   24.8 ps               24.3 ps                           -0.5 ps
   ====================================================  ====================  ================================  ============
 
-The verdict in the table is run 22's, whose only misses were the stale
-pending rows and the missing record (above). Revision B's worst setup slack
+Both verdicts in the table are run 24's. Revision B's worst setup slack
 (+5.0 ps at the slow corner) is 16.5 ps below
 the base's: the moved strip cells put 27.1 ps more on the refine unit's
 paths, which the repair stage took back by threshold swaps to the 5 ps
@@ -347,4 +359,5 @@ margin. Wire length rose by 5.4% with the full reroute of the narrower core.
 The drop is the base's within 0.01 points, since the grid west of the edge
 and the bumps are unchanged. Six instances were added: three slew buffers on
 scan-enable leaf nets and three hold buffers. Run 21's figures differ from
-run 22's only in those (five instances, 406,664 um of wire).
+run 22's only in those (five instances, 406,664 um of wire), and run 24's
+equal run 22's.

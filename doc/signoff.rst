@@ -127,6 +127,8 @@ marker in a judged rule in the windows that the deck ran on. Its record is
 with an empty build folder), gave the base the same verdict and every figure
 again (``runs/release-1.0.rst``). Revision B's sign-off configuration is
 ``signoff/magdalena_toa_revb.toml``; the difference note gives its verdicts.
+Release 1.1's run, run 24 (``fb7a493``, a clean checkout with an empty build
+folder), gave SIGNOFF PASS to both revisions (``runs/release-1.1.rst``).
 
 Project checks
 --------------

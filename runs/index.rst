@@ -9,7 +9,8 @@ from extracted parasitics, with hold at its worst corner and the DRC markers
 that it judges in the windows that the deck ran on. Revision B rows give
 revision B's figures; run 19's are those of its repair stage before the
 repair, since it did not finish, and run 20's row is the base's (its
-revision B part is in its record).
+revision B part is in its record). Run 24 has a row for each revision, and
+run 25's row is the base's; its revision B figures equal run 24's.
 
 =====  ==========================  ===============  ========  =========  ========  ========  =====  ===================  ======================================
 Run    Commit / database           Stage            WNS (ps)  TNS (ns)   Hold      Overflow  DRC    Area (cells, um2)    Record
@@ -37,4 +38,7 @@ Run    Commit / database           Stage            WNS (ps)  TNS (ns)   Hold   
 21     83a062c, run 19's build     revision B       +5.0      0          +5.0      0         0      80,373 / 10,384      revision-b
 22     c4284ec, run 19's build     revision B       +5.0      0          +5.0      0         0      80,374 / 10,385      revision-b
 23     d2371bd, run 22's layout    signoff record   +5.0      0          +5.0      0         0      80,374 / 10,385      revision-b
+24     fb7a493, clean checkout     make signoff     +21.4     0          +4.7      0         0      80,368 / 10,384      release-1.1
+24 B   fb7a493, the same run       revision B       +5.0      0          +5.0      0         0      80,374 / 10,385      release-1.1
+25     a6ad7db, copy of run 24's   make signoff     +21.4     0          +4.7      0         0      80,368 / 10,384      release-1.1
 =====  ==========================  ===============  ========  =========  ========  ========  =====  ===================  ======================================

@@ -11,9 +11,11 @@ finish and GDS stages ran, followed by the sign-off command and the project's
 checks on revision B (the revision B steps of ``scripts/signoff.sh``, run one
 by one). Run 22 took the fixes of run 21's misses through the same stages,
 and run 23 ran the sign-off command with ``--record`` on run 22's layout.
-None of them is a release run; the release run is run 20
-(``runs/release-1.0.rst``). The layout picture ``runs/routed_revb.png`` is
-run 22's.
+None of them is a release run. Release 1.0's run, run 20
+(``runs/release-1.0.rst``), has no revision B layout; release 1.1's run, run
+24 (``runs/release-1.1.rst``), built revision B from a clean checkout and
+gave run 22's reports and database byte for byte. The layout picture
+``runs/routed_revb.png`` is run 24's, which is the same file as run 22's.
 
 Outline stage (run 19)
 ----------------------

@@ -14,36 +14,40 @@ edge.
 
 <img src="runs/routed.png" alt="routed layout of the base" width="480">
 
-The picture is the routed base of run 20: the five macro columns, the pins on
+The picture is the routed base of run 24: the five macro columns, the pins on
 the west, north and east edges and the keep-out at the south-west corner.
-`runs/routed_revb.png` is revision B, from a later run (see the difference note).
+`runs/routed_revb.png` is revision B of the same run.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `7d27e4d`. Its figures come from run 20,
-`SIGNOFF_RECORD=1 make signoff` on a clean checkout of `7d27e4d` with an
-empty build folder (`runs/release-1.0.rst`); every figure in this README is
+Release 1.1 is commit `fb7a493`. Its figures come from run 24,
+`SIGNOFF_RECORD=1 make signoff` on a clean checkout of `fb7a493` with an
+empty build folder (`runs/release-1.1.rst`); every figure in this README is
 that run's.
 
 - **Base (`magdalena_toa`): signed off.** SIGNOFF PASS, every project check
   passed, and the views were written and checked.
-- **Revision B (`magdalena_toa_revb`): not signed off.** Run 20 built its outline (the 55% core, rows, grid, east pins, strip cells
-  placed and every net routed again without a router violation), but its
-  repair stage was stopped by hand after it had repeated run 19's stage,
-  whose routing does not converge; the sign-off command and six of the
-  project's checks therefore failed for want of a layout. The causes are
-  fixed in later commits (see Status).
+- **Revision B (`magdalena_toa_revb`): signed off.** SIGNOFF PASS; scan shift
+  through its netlist, four-state reset, targets, clock report and bump sites
+  passed, and the views were written and checked.
+- **The comparison of the two revisions failed in the release run** without a
+  verdict, after its first two items had passed: `make signoff` ran it with
+  the base's flow settings, which hold no clock root list. `a6ad7db` runs it
+  with revision B's; on the release run's two databases it then passed all
+  six items, and run 25 (`make signoff` of `a6ad7db` in a copy of run 24's
+  build folder, every stage fresh by its key) passed all 20 steps (`MAKE SIGNOFF PASS`) with the same figures. A run of
+  `a6ad7db` from an empty build folder has not been made.
 
-Commits after the release change revision B's stages and sign-off settings
-(`83a062c`, `1f73058`, `c4284ec`), the views' file names for revision B and
-their check (`b27a6a8`, which leave the base's views as they were), the
-pending list, two scripts that print the documents' tables
-(`scripts/integration_tables.py`, `scripts/revision_figures.py`) and the
-records; the base's stages are the release's. Their revision B runs (21 and 22) are trials on the
-base of run 16, which equals run 20's, and their figures stand in the
-revision B difference note and `runs/revision-b.rst`, not here.
+Release 1.0 (`7d27e4d`, run 20, `runs/release-1.0.rst`) signed off the base
+only: its revision B repair stage was stopped by hand once it had repeated
+run 19's routing, which did not converge. The commits from
+`7d27e4d` to `fb7a493` change revision B's stages and sign-off settings, the
+names of its views, the pending list and the documents; the base's stages
+are the same, and run 24 gave the base every figure of run 20. The commits
+after `fb7a493` change the comparison step of `make signoff` (`a6ad7db`), the
+views' fault case and the documents, and no input of a flow stage.
 
-## Targets and results, base (run 20)
+## Targets and results, base (run 24)
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -71,22 +75,35 @@ revision B difference note and `runs/revision-b.rst`, not here.
 | Equivalence, RTL comparison, crossings, structure | sign-off checks | all pass | met |
 | Views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, pins, reports | written and checked (`make views`) | met |
 
-## Targets and results, revision B (run 20)
+## Targets and results, revision B (run 24)
 
-Revision B is not signed off in the release run, so this table gives what
-run 20 measured before its repair stage was stopped; everything after the
-outline stage was not measured in that run.
+Revision B keeps every target of the base; the rows below are those in which
+it differs or that are its own. Every other row of the base's table was met
+by revision B too in run 24.
 
-| Target | Limit | Measured in run 20 | Status |
+| Target | Limit | Measured | Status |
 |---|---|---|---|
+| Setup, func, slow corner | >= 0 at 888.8 ps | +5.0 ps, TNS 0 | met |
+| Setup, func, typical and fast corners | >= 0 | +182.1 ps, +240.6 ps, TNS 0 | met |
+| Setup, shift, slow, typical and fast corners | >= 0 at 10 ns | +421.3 ps, +580.3 ps, +662.8 ps, TNS 0 | met |
+| Hold, func and shift, slow, typical and fast corners | >= 0 | +22.9 ps, +12.8 ps, +5.0 ps in both modes | met |
+| Slew, capacitance, fanout | Liberty and SDC | no pin over; worst slew 0.315 ns of 0.32 ns | met |
+| Clocks: tree, slew, port skew | sign-off limits | passed; skew 70.5 ps at the registers, port skew 21.0 ps, clock slew 39.5 ps | met |
 | Starting utilization | 55% of the frozen netlist's area | 55.00% | met |
-| Outline | east edge moved west, height and other edges the base's; die at most 30,278 um2 | die 219.024 x 138.240 um (1.58, 30,278 um2), core 214.704 x 133.920 um (1.60) | met |
-| Macros, clock root, west and north pins | frozen | the outline stage's checks passed (no strap west of the edge moved, no root or trunk cell east of it, no fixed cell in the strip); the comparison did not run | not judged |
-| East pins | on the new edge, in order | 66 pins moved in with the edge; the comparison did not run | not judged |
+| Outline | east edge moved west, height and other edges the base's; die at most 30,278 um2 | die 219.024 x 138.240 um (1.58, 30,278 um2), core 214.704 x 133.920 um (1.60); the height is frozen with the macros and the west and north pins, so the aspect falls (difference note) | met |
+| Final utilization | recorded | 60.89% | |
+| Macros, clock root, west and north pins | frozen | unchanged: the sign-off command's frozen check passed; the comparison with the base passed on run 24's databases with `a6ad7db` (in the run it stopped without a verdict, see above) | met |
+| East pins | on the new edge, in the base's order and y | 66 pins moved by -12.096 um to the edge at x = 218.928 um, in order (frozen check's pin order; comparison as above) | met |
+| Logic | the frozen netlist | equivalence with the base's synthesized netlist passes | met |
 | Strip cells | placed west of the edge | 5,637 cells, largest move 87.2 um, legal; every signal net routed again without a router violation | met |
-| Timing, drop, DRC, LVS and every other sign-off check | the base's limits | not measured: the repair stage was stopped, and the sign-off command failed for want of a layout | open |
-| Added instances | at most 3% of the base's 83,918 | 5 at the repair stage | not judged at the end |
-| Views | as for the base | not written | open |
+| Added instances | at most 3% of the base's 83,918 (2,517) | 6 of the allowed 2,517 | met |
+| SLVT share | <= 35% of cells | 23.0% (18,479 of 80,374 standard cells) | met |
+| Scan | the base's chains | shift simulation through all eight chains passes on revision B's netlist | met |
+| Static IR drop per rail | <= 3% | VDD 1.45% (10.1 mV), VSS 1.49% (10.4 mV) | met |
+| Power, workload at the typical corner | recorded | 73.5 mW, 56.7 mW of it in the macros (an estimate, as for the base) | |
+| DRC | no class beyond a stock block's | no marker in a judged rule in the 62 of 308 windows that the deck ran on | met in the windows run |
+| LVS, routing, antennas | clean | LVS and routing pass, no router violation | met |
+| Views | as for the base, named `magdalena_toa_revb.*` with the cell `magdalena_toa` | written and checked | met |
 
 ## RTL freeze
 
@@ -100,35 +117,31 @@ over its two existing stages. The RTL is frozen again at `59bf112`; its
 
 ## Status
 
-Closed for the base, in the release run: every check of the sign-off command
-in both modes at all corners, with the routed repair stage in the chain to
-the GDS; the project's checks (scan shift through all eight chains of the
-final netlist, four-state reset, targets, clock report, bump sites, revision
-B readiness); and the hand-off views (`make views`, `doc/integration.rst`).
+Closed in the release run (run 24), for the base and for revision B: every
+check of the sign-off command in both modes at all corners, with the routed
+repair stage in the chain to each GDS; the project's checks (scan shift
+through all eight chains of each final netlist, four-state reset, targets,
+clock report, bump sites, revision B readiness on the base); and the
+hand-off views of both (`make views`, `doc/integration.rst`). The pending
+list is empty.
 
 Open:
 
-- Revision B is not signed off in the release: run 20 has no revision B
-  layout (its repair stage was stopped, see above). The causes, found in
-  later trial runs on the same base, are fixed in `83a062c`, `1f73058`,
-  `c4284ec` and `b27a6a8`: the router's markers at the clock tree's
-  non-default rule, a slew miss on scan-enable nets that the repair stage
-  split without parasitics, two settings of revision B's own checks, and the
-  names of its views. With them, revision B reached its GDS and passed every
-  check of the sign-off command but the record, and every project check
-  in runs 22 and 23 (SIGNOFF PASS with its record written, on a trial run's
-  layout). The difference note (`doc/revision_b.rst`) and
-  `runs/revision-b.rst` give those runs' figures; they are not this README's,
-  which come from the release run only.
-- Release 1.0 holds the base only: a release with both revisions needs one
-  `make signoff` of a commit with revision B's fixes, on a clean checkout with
-  an empty build folder (about four hours on eight threads).
-- The DRC deck runs on 68 of the die's 336 windows, as the sign-off command
-  samples a die of this size; the other windows were not run.
-- The routed base has one fast-corner hold endpoint slightly negative before
-  the repair stage, which mends it (+4.7 ps at sign-off); the aim that routed
-  hold be positive at every corner before that stage is missed there
-  (`runs/closure.rst`).
+- The comparison of the two revisions failed in the release run for a fault
+  of its step, not of the design (see the release above); it passed on the
+  release run's databases with `a6ad7db` and in run 25, but no run of
+  `a6ad7db` from an empty build folder has been made.
+
+- The DRC deck runs on 68 of 336 windows of the base and 62 of 308 of revision B, as the
+  sign-off command samples a die of this size; the other windows were not
+  run.
+- The routed base has one fast-corner hold endpoint slightly negative
+  (-0.5 ps) before the repair stage, which mends it (+4.7 ps at sign-off);
+  the aim that routed hold be positive at every corner before that stage is
+  missed there (`runs/closure.rst`).
+- Revision B's worst setup slack is small (+5.0 ps at the slow corner, against
+  the base's +21.4 ps): the repair stage repairs to a 5 ps margin, and the
+  strip cells' longer wires took the rest (difference note).
 - Six mutants survive the bench; `doc/verification.rst` names them and shows
   why no port can tell them from the design (two by argument only).
 - The power and the drop are estimates: the macros have a typical timing view
