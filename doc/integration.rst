@@ -421,4 +421,7 @@ they differ in:
   ``magdalena_toa_revb.*``.
 
 Both revisions are signed off in release 1.1 (run 24), and the views of
-both are that run's. Release 1.0 (run 20) signed off the base only.
+both are that run's. In that run the comparison of the two revisions stopped
+without a verdict, for a fault of how ``make signoff`` called it; it passed
+on the run's databases once mended (the revision B difference note, Status).
+Release 1.0 (run 20) signed off the base only.

@@ -128,7 +128,10 @@ with an empty build folder), gave the base the same verdict and every figure
 again (``runs/release-1.0.rst``). Revision B's sign-off configuration is
 ``signoff/magdalena_toa_revb.toml``; the difference note gives its verdicts.
 Release 1.1's run, run 24 (``fb7a493``, a clean checkout with an empty build
-folder), gave SIGNOFF PASS to both revisions (``runs/release-1.1.rst``).
+folder), gave SIGNOFF PASS to both revisions (``runs/release-1.1.rst``);
+its ``make signoff`` failed one step, the comparison of the revisions, whose
+call lacked revision B's name. Run 25, ``make signoff`` of the mended
+commit ``a6ad7db`` in a copy of run 24's build folder, passed all 20 steps.
 
 Project checks
 --------------

@@ -28,7 +28,8 @@ Base
 
 Every stage gave run 20's figures exactly: the stage reports of synthesis,
 placement, the tree, global and detailed routing, the repair stage, finish
-and the clock report are byte for byte those of run 20, the final database
+and the clock report are byte for byte those of run 20 (the stage
+run-time table alone differs), the final database
 has the same SHA-256 (``bb5536fd...``), and every figure of the sign-off
 report but the bench's simulation time equals run 20's. The views equal run
 20's file for file, but for the dates in the GDS and SPEF headers and the

@@ -131,12 +131,12 @@ Open:
   of its step, not of the design (see the release above); it passed on the
   release run's databases with `a6ad7db` and in run 25, but no run of
   `a6ad7db` from an empty build folder has been made.
-
 - The DRC deck runs on 68 of 336 windows of the base and 62 of 308 of revision B, as the
   sign-off command samples a die of this size; the other windows were not
   run.
 - The routed base has one fast-corner hold endpoint slightly negative
-  (-0.5 ps) before the repair stage, which mends it (+4.7 ps at sign-off);
+  (-0.5 ps in the repair stage's report of run 24, which is run 16's byte for
+  byte) before the repair stage, which mends it (+4.7 ps at sign-off);
   the aim that routed hold be positive at every corner before that stage is
   missed there (`runs/closure.rst`).
 - Revision B's worst setup slack is small (+5.0 ps at the slow corner, against
