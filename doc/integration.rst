@@ -335,13 +335,18 @@ The pin table, the abstract, both netlists and each model must name the same
 signal pins (189 in run 24, for each revision). The abstract must hold ``VDD`` and ``VSS`` and no
 signal pin above M7. Each model must hold setup, hold, clock-to-output and
 clock latency arcs, and the models' SDC must hold no ``set_driving_cell``.
+The corners are named from slow to fast, and each model's clock-to-output
+delay at the smallest load must lie below the slower model's at every output
+that has one (85 pins). A model written with the slow corner loaded beside
+its own fails this.
 
-The case ``tests/cases/views_faults`` expects ten failures for either
+The case ``tests/cases/views_faults`` expects eleven failures for either
 revision. ``make views`` must stop without a sign-off output, without a
 database and with the sign-off report of another database. The check must
 reject copies of good views with a model pin renamed, a model's hold arcs
 renamed, a signal pin moved to M8, a driving cell added to the models' SDC, a
-model's cell renamed and a timing report removed::
+model's cell renamed, the fast model replaced by the slow one under the fast
+library's name, and a timing report removed::
 
   bash tests/cases/views_faults/run.sh build/views/magdalena_toa
   bash tests/cases/views_faults/run.sh build/views/magdalena_toa_revb \
@@ -352,7 +357,12 @@ passed. The case with the renamed cell and the revision argument ran on the
 base views of the database that run 20 signed off (the same file, by its
 SHA-256, in run 16's build folder) and on run 22's revision B views: all ten
 faults failed as expected in each, with the revision's file names and the
-module's cell name, and each unchanged copy passed.
+module's cell name, and each unchanged copy passed. The eleventh fault, the
+slow model standing as the fast one, was added after release 1.1 and ran on
+run 24's views of both revisions: all eleven failed as expected, with
+"clock-to-output not below TT's at 85 of 85 pins", and the unchanged copies
+passed, with clock-to-output from 365.6 to 724.9 ps at SS, 268.7 to 540.5 ps
+at TT and 214.1 to 434.8 ps at FF for the base.
 
 Port budgets
 ------------

@@ -230,10 +230,10 @@ Case                                     Fault                                  
                                          table of other instance names                                GRID TRIAL FAIL
 ``tests/cases/revision_compare_faults``  a moved macro, a moved north pin, a moved root buffer,       one item each, as listed in
                                          swapped east pins, a widened core, 3.1% new instances        the case
-``tests/cases/views_faults``             no sign-off output, no database, another database's report;  ten failures, as listed in
-                                         a renamed model pin, renamed hold arcs, a pin on M8, a       the integration notes
-                                         driving cell in the models' SDC, a renamed model cell, a
-                                         missing timing report
+``tests/cases/views_faults``             no sign-off output, no database, another database's report;  eleven failures, as listed
+                                         a renamed model pin, renamed hold arcs, a pin on M8, a       in the integration notes
+                                         driving cell in the models' SDC, a renamed model cell, the
+                                         slow model as the fast one, a missing timing report
 ``tests/cases/unannotated_spef``         a SPEF with one net for the path class and clock branch      PATH CLASSES FAIL and
                                          scripts                                                      CLOCK BRANCHES FAIL
 ``tests/cases/floorplan_south_pin``      a pin on the south edge                                      the floorplan check's pin
@@ -259,7 +259,8 @@ The first four cases passed on the databases of run 8 (``3_place.odb`` for
 the first three, ``final.odb`` for the bump sites). The grid trial case
 passed on run 8's ``4_cts.odb`` with the power table of run 12. The
 comparison case passed on run 21's revision B against run 16's base, each of
-its six faults failing its own item; the views case passed on run 10's views,
+its six faults failing its own item; the views case passed on run 10's views
+(and, with its eleventh fault, on run 24's views of both revisions),
 and the SPEF case on run 10's database (the routed timing loss record). The
 south pin case (also ``make test_floorplan_check``) passed on run 20's
 ``3_3_place_gp.odb``.

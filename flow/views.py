@@ -97,6 +97,19 @@ def liberty_cell(path):
     return (library.group(1) if library else None), (cell.group(1) if cell else None), pins, arcs
 
 
+def clock_to_output(path):
+    """The first clock-to-output delay (cell_rise at the smallest load) of each
+    pin's rising_edge arc, by pin."""
+    delays = {}
+    pattern = re.compile(r"pin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{(.*?)(?=^\s*(?:pin|bus)\s*\()", re.S | re.M)
+    for match in pattern.finditer(path.read_text()):
+        arc = re.search(r"timing_type\s*:\s*rising_edge\s*;.*?cell_rise\s*\([^)]*\)\s*\{.*?values\s*\(\s*\"([-0-9.eE+]+)",
+                        match.group(2), re.S)
+        if arc:
+            delays[match.group(1)] = float(arc.group(1))
+    return delays
+
+
 def verilog_ports(path, design):
     ports = set()
     module = None
@@ -224,6 +237,7 @@ def check(args):
                                 f"{sorted(ports ^ wanted)[:6]}")
 
     arcs = {}
+    delays = {}
     for corner in args.corners:
         name = f"lib/{design}_{corner}.lib"
         if name in missing:
@@ -236,6 +250,24 @@ def check(args):
         empty = [arc for arc, count in arcs[corner].items() if count == 0]
         if empty:
             problems.append(f"{name}: no {' or '.join(empty)} arc")
+        delays[corner] = clock_to_output(folder / name)
+        if not delays[corner]:
+            problems.append(f"{name}: no clock-to-output delay read")
+
+    # the corners are given from slow to fast, and each model must be faster
+    # than the one before at every output: a model written with a slower
+    # corner loaded beside its own takes that corner's clock-to-output
+    read = [corner for corner in args.corners if delays.get(corner)]
+    for slower, faster in zip(read, read[1:]):
+        pins_both = sorted(set(delays[slower]) & set(delays[faster]))
+        if set(delays[slower]) != set(delays[faster]):
+            problems.append(f"lib/{design}_{faster}.lib: clock-to-output arcs on other pins than in "
+                            f"lib/{design}_{slower}.lib: {sorted(set(delays[slower]) ^ set(delays[faster]))[:6]}")
+        late = [pin for pin in pins_both if delays[faster][pin] >= delays[slower][pin]]
+        if late:
+            pin = late[0]
+            problems.append(f"lib/{design}_{faster}.lib: clock-to-output not below {slower}'s at {len(late)} of "
+                            f"{len(pins_both)} pins, {pin} {delays[faster][pin]:.1f} ps against {delays[slower][pin]:.1f} ps")
 
     for name in [f"sdc/{design}.{mode}.sdc" for mode in args.modes] + [f"sdc/{design}.func.model.sdc"]:
         if name not in missing:
@@ -265,6 +297,8 @@ def check(args):
     ]
     for corner, counts in arcs.items():
         lines.append(f"model {corner}: " + ", ".join(f"{count} {arc}" for arc, count in counts.items()))
+        lines.append(f"model {corner}: clock-to-output {min(delays[corner].values()):.1f} to "
+                     f"{max(delays[corner].values()):.1f} ps at the smallest load, {len(delays[corner])} pins")
     lines.append("")
     patterns = describe(args, args.corners[0])
     for path in sorted(item for item in folder.rglob("*") if item.is_file() and item.name != "manifest.txt"):

@@ -113,11 +113,20 @@ sed -i "s/cell (\"\\?$cell\"\\?)/cell (${cell}_renamed)/" $work/model_cell/lib/$
 check $work/model_cell > $work/model_cell.log 2>&1
 expect model_cell "^VIEWS FAIL check: .*lib/${design}_FF.lib: library ${design}_FF, cell ${cell}_renamed" $work/model_cell.log $?
 
+# a fast model that took the slow corner's delays, as a session with both
+# corners loaded writes it
+copy model_corner
+rm $work/model_corner/lib/${design}_FF.lib
+sed "s/^library (\"\\?${design}_SS\"\\?)/library (${design}_FF)/" "$(readlink -f $views/lib/${design}_SS.lib)" \
+    > $work/model_corner/lib/${design}_FF.lib
+check $work/model_corner > $work/model_corner.log 2>&1
+expect model_corner "^VIEWS FAIL check: lib/${design}_FF.lib: clock-to-output not below TT's" $work/model_corner.log $?
+
 copy no_report
 rm $work/no_report/reports/timing/func/FF/hold.rpt
 check $work/no_report > $work/no_report.log 2>&1
 expect no_report "^VIEWS FAIL check: reports/timing/func/FF/hold.rpt is missing" $work/no_report.log $?
 
-rm -rf $work/unchanged $work/model_pin $work/model_hold $work/lef_layer $work/model_drive $work/model_cell $work/no_report \
+rm -rf $work/unchanged $work/model_pin $work/model_hold $work/lef_layer $work/model_drive $work/model_cell $work/model_corner $work/no_report \
     $work/other_database $work/no_database
 [ $failed -eq 0 ]
