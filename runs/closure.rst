@@ -113,7 +113,8 @@ fast-corner hold endpoint at -0.5 ps before the repair stage, which is a
 miss of the aim that routed hold be positive at every corner before that
 stage; the stage inserted 17 hold buffers, locked the other 80,351 cells,
 routed 34 nets again without a violation (no round at the markers was
-needed) and left +4.7 ps. Run 16's own sign-off run was stopped once the
+needed) and left +4.7 ps. The cause of the -0.5 ps, an estimate error at a
+macro input at global route, is traced in ``runs/routed-hold-probe.rst``. Run 16's own sign-off run was stopped once the
 GDS and the clock report were written, because its pending list still held
 run 10's rows, and run 18 ran the sign-off command and the checks instead.
 

@@ -138,7 +138,11 @@ Open:
   (-0.5 ps in the repair stage's report of run 24, which is run 16's byte for
   byte) before the repair stage, which mends it (+4.7 ps at sign-off);
   the aim that routed hold be positive at every corner before that stage is
-  missed there (`runs/closure.rst`).
+  missed there (`runs/closure.rst`). The cause, found in runs 27 and 28
+  (`runs/routed-hold-probe.rst`): the global-route estimate put 11.3 fF on a
+  profile macro address net that extracts at 7.5 fF, so the endpoint met the
+  10 ps margin there (+14.4 ps) and lost 14.9 ps to routing. A larger margin
+  for the macro inputs alone follows from it and has not been run.
 - Revision B's worst setup slack is small (+5.0 ps at the slow corner, against
   the base's +21.4 ps): the repair stage repairs to a 5 ps margin, and the
   strip cells' longer wires took the rest (difference note).
