@@ -13,7 +13,9 @@ revision B part is in its record). Run 24 has a row for each revision, and
 run 25's row is the base's; its revision B figures equal run 24's. Runs 27
 and 28 are trials of the global-route stage: run 27's slack and hold are
 on the global routes after that stage's repair (hold at the fast corner),
-and run 28 was stopped in its hold repair.
+and run 28 was stopped in its hold repair. Run 29's figures are extracted,
+before the repair stage, from the flow's own timing and not from the
+sign-off command; its DRC column is the router's violations.
 
 =====  ==========================  ===============  ========  =========  ========  ========  =====  ===================  ======================================
 Run    Commit / database           Stage            WNS (ps)  TNS (ns)   Hold      Overflow  DRC    Area (cells, um2)    Record
@@ -46,4 +48,5 @@ Run    Commit / database           Stage            WNS (ps)  TNS (ns)   Hold   
 25     a6ad7db, copy of run 24's   make signoff     +21.4     0          +4.7      0         0      80,368 / 10,384      release-1.1
 27     run 24's 4_cts.odb          global route     -0.4      -0.0004    +6.4      0         n/a    n/a                  routed-hold-probe
 28     run 24's 4_cts.odb          global route     n/a       n/a        n/a       n/a       n/a    n/a                  routed-hold-probe
+29     run 24's 5_1_grt.odb        detailed route   +18.0     0          +0.8      0         0      n/a                  routed-hold-probe
 =====  ==========================  ===============  ========  =========  ========  ========  =====  ===================  ======================================

@@ -1,5 +1,5 @@
-Routed hold before the repair stage: runs 27 and 28
-===================================================
+Routed hold before the repair stage: runs 27 to 29
+==================================================
 
 The routed base has one fast-corner hold endpoint at -0.5 ps before the
 repair stage (run 16, and the same database in runs 20 and 24), which misses
@@ -83,14 +83,53 @@ stopped. A larger margin for the whole repair therefore buys area and no
 slack at the stalled endpoints, and the endpoint that went negative had met
 the stage's margin anyway.
 
-Cause and next step
--------------------
+Cause
+-----
 
 The miss comes from the global-route estimate of one macro input path being
 15 ps more pessimistic for hold than the extraction, not from a repair that
 was skipped or a margin that was not met. A fix that follows from it is a
-larger hold margin for the macro input pins alone at global route (hold
-buffers by ``insert_buffer -load_pins`` on each macro input with less than
-about 25 ps there), which leaves the stalled scan endpoints alone. It changes
-the base's routed database, and with it revision B, so it needs a full
-``make signoff`` before it can count; it has not been made.
+larger hold margin for the macro input pins alone at global route, which
+leaves the stalled scan endpoints alone.
+
+Run 29: a hold margin for the macro inputs
+------------------------------------------
+
+``scripts/probes/macro_hold_trial.tcl`` took run 24's ``5_1_grt.odb`` and
+put a ``BUFx2_ASAP7_75t_R`` 1 um west of each macro input pin whose
+fast-corner hold slack on the global routes was under 25 ps: 598 of the 740
+data, address and control inputs of the ten macros. It legalized the cells
+(largest move 7.3 um), routed the touched nets globally again and saved the
+database; the flow's detailed-routing stage (``flow/stages/route.tcl`` of
+``ebf03d7``) then routed it on four threads, beside run 26, in 1 h 46 min,
+to no router violation. Extracted as the repair stage extracts,
+before any repair:
+
+=================================  ==================  ==================
+Before the repair stage            Run 24 (as built)   Run 29 (trial)
+=================================  ==================  ==================
+setup WNS, slow corner             +21.8 ps            +18.0 ps
+hold WNS, slow corner              +22.7 ps            +18.9 ps
+setup WNS, fast corner             +227.4 ps           +224.5 ps
+hold WNS, fast corner              -0.5 ps             +0.8 ps
+``u_prof/u_macro/addr_in[1]``      -0.5 ps             +14.2 ps
+router violations                  0                   0
+=================================  ==================  ==================
+
+::
+
+    slow  setup_wns_ps    18.0 setup_tns_ps       0.0 hold_wns_ps    18.9 hold_tns_ps      0.0
+    fast  setup_wns_ps   224.5 setup_tns_ps       0.0 hold_wns_ps     0.8 hold_tns_ps      0.0
+
+    u_ingest/align_word[0]$_DFF_P_/SI           279.64  280.48    0.84 (MET)
+    u_ingest/beat_data[23]$_DFF_P_/SI           267.58  270.54    2.95 (MET)
+    u_fft/u_lane0/write_data[44]$_DFF_P_/SI     264.19  268.00    3.81 (MET)
+
+Routed hold is then positive at every corner before the repair stage, which
+meets the aim, but by 0.8 ps, at a scan input of the kind that the
+global-route repair cannot lift; no macro input is among the worst. Slow
+setup before the repair stage fell by 3.8 ps, which includes the difference
+between routing on four threads and on eight. The trial changes the base's
+routed database, and with it revision B, so it counts only once the global
+route stage carries it and a full ``make signoff`` from an empty build folder
+has passed with it; neither has been done.

@@ -141,8 +141,11 @@ Open:
   missed there (`runs/closure.rst`). The cause, found in runs 27 and 28
   (`runs/routed-hold-probe.rst`): the global-route estimate put 11.3 fF on a
   profile macro address net that extracts at 7.5 fF, so the endpoint met the
-  10 ps margin there (+14.4 ps) and lost 14.9 ps to routing. A larger margin
-  for the macro inputs alone follows from it and has not been run.
+  10 ps margin there (+14.4 ps) and lost 14.9 ps to routing. In run 29, a
+  trial on the same global routes, hold buffers on the 598 macro inputs
+  under 25 ps there left routed hold at +0.8 ps before the repair stage;
+  the flow does not carry that change, and no release run has been made
+  with it.
 - Revision B's worst setup slack is small (+5.0 ps at the slow corner, against
   the base's +21.4 ps): the repair stage repairs to a 5 ps margin, and the
   strip cells' longer wires took the rest (difference note).
