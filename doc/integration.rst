@@ -14,7 +14,9 @@ views are written into ``build/views/magdalena_toa/`` and
 
 The figures below are those of run 24, ``make signoff`` on a clean checkout
 of the commit of release 1.1 with an empty build folder, and of its views of
-both revisions. The
+both revisions. Run 26, the same on the commit of release 1.2, built the
+same databases of both revisions byte for byte and gave every figure again
+(``runs/release-1.2.rst``). The
 tables of ports, clock latency, supply pins and bump feed points were printed
 by ``scripts/integration_tables.py`` from each revision's views::
 
@@ -430,8 +432,9 @@ they differ in:
 - the views, in ``build/views/magdalena_toa_revb/``, named
   ``magdalena_toa_revb.*``.
 
-Both revisions are signed off in release 1.1 (run 24), and the views of
-both are that run's. In that run the comparison of the two revisions stopped
-without a verdict, for a fault of how ``make signoff`` called it; it passed
-on the run's databases once mended (the revision B difference note, Status).
-Release 1.0 (run 20) signed off the base only.
+Both revisions are signed off in release 1.2 (run 26), in which every step
+of ``make signoff`` passed, the comparison of the two revisions among them.
+Release 1.1 (run 24) gave both the same verdicts and figures, but its
+comparison step stopped without a verdict, for a fault of how ``make
+signoff`` called it (the revision B difference note, Status). Release 1.0
+(run 20) signed off the base only.

@@ -221,7 +221,11 @@ faults failed its item, and the unchanged databases passed all six.
 Status
 ------
 
-Revision B is signed off in release 1.1. The release run (run 24,
+Revision B is signed off in release 1.2: run 26, ``SIGNOFF_RECORD=1 make
+signoff`` of ``ebf03d7`` on a clean checkout with an empty build folder,
+passed all 20 steps, the comparison with the base among them, and built
+run 24's databases of both revisions byte for byte
+(``runs/release-1.2.rst``). Release 1.1's run (run 24,
 ``SIGNOFF_RECORD=1 make signoff`` of ``fb7a493`` on a clean checkout with an
 empty build folder) built the base and then revision B on the base's final
 database, and gave revision B SIGNOFF PASS, every project check but the

@@ -132,6 +132,9 @@ folder), gave SIGNOFF PASS to both revisions (``runs/release-1.1.rst``);
 its ``make signoff`` failed one step, the comparison of the revisions, whose
 call lacked revision B's name. Run 25, ``make signoff`` of the mended
 commit ``a6ad7db`` in a copy of run 24's build folder, passed all 20 steps.
+Release 1.2's run, run 26 (``ebf03d7``, a clean checkout with an empty build
+folder), passed all 20 steps and gave both revisions every figure of run 24
+(``runs/release-1.2.rst``).
 
 Project checks
 --------------

@@ -10,7 +10,8 @@ that it judges in the windows that the deck ran on. Revision B rows give
 revision B's figures; run 19's are those of its repair stage before the
 repair, since it did not finish, and run 20's row is the base's (its
 revision B part is in its record). Run 24 has a row for each revision, and
-run 25's row is the base's; its revision B figures equal run 24's. Runs 27
+run 25's row is the base's; its revision B figures equal run 24's. Run 26,
+the run of release 1.2, has a row for each revision. Runs 27
 and 28 are trials of the global-route stage: run 27's slack and hold are
 on the global routes after that stage's repair (hold at the fast corner),
 and run 28 was stopped in its hold repair. Run 29's figures are extracted,
@@ -46,6 +47,8 @@ Run    Commit / database           Stage            WNS (ps)  TNS (ns)   Hold   
 24     fb7a493, clean checkout     make signoff     +21.4     0          +4.7      0         0      80,368 / 10,384      release-1.1
 24 B   fb7a493, the same run       revision B       +5.0      0          +5.0      0         0      80,374 / 10,385      release-1.1
 25     a6ad7db, copy of run 24's   make signoff     +21.4     0          +4.7      0         0      80,368 / 10,384      release-1.1
+26     ebf03d7, clean checkout     make signoff     +21.4     0          +4.7      0         0      80,368 / 10,384      release-1.2
+26 B   ebf03d7, the same run       revision B       +5.0      0          +5.0      0         0      80,374 / 10,385      release-1.2
 27     run 24's 4_cts.odb          global route     -0.4      -0.0004    +6.4      0         n/a    n/a                  routed-hold-probe
 28     run 24's 4_cts.odb          global route     n/a       n/a        n/a       n/a       n/a    n/a                  routed-hold-probe
 29     run 24's 5_1_grt.odb        detailed route   +18.0     0          +0.8      0         0      n/a                  routed-hold-probe

@@ -14,40 +14,39 @@ edge.
 
 <img src="runs/routed.png" alt="routed layout of the base" width="480">
 
-The picture is the routed base of run 24: the five macro columns, the pins on
-the west, north and east edges and the keep-out at the south-west corner.
+The picture is the routed base of run 26 (the same file as in runs 20 and
+24): the five macro columns, the pins on the west, north and east edges and
+the keep-out at the south-west corner.
 `runs/routed_revb.png` is revision B of the same run.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `fb7a493`. Its figures come from run 24,
-`SIGNOFF_RECORD=1 make signoff` on a clean checkout of `fb7a493` with an
-empty build folder (`runs/release-1.1.rst`); every figure in this README is
-that run's.
+Release 1.2 is commit `ebf03d7`. Its figures come from run 26,
+`SIGNOFF_RECORD=1 make signoff` on a clean checkout of `ebf03d7` with an
+empty build folder (`runs/release-1.2.rst`); every figure in this README is
+that run's. All 20 steps passed (`MAKE SIGNOFF PASS`).
 
 - **Base (`magdalena_toa`): signed off.** SIGNOFF PASS, every project check
   passed, and the views were written and checked.
 - **Revision B (`magdalena_toa_revb`): signed off.** SIGNOFF PASS; scan shift
-  through its netlist, four-state reset, targets, clock report and bump sites
-  passed, and the views were written and checked.
-- **The comparison of the two revisions failed in the release run** without a
-  verdict, after its first two items had passed: `make signoff` ran it with
-  the base's flow settings, which hold no clock root list. `a6ad7db` runs it
-  with revision B's; on the release run's two databases it then passed all
-  six items, and run 25 (`make signoff` of `a6ad7db` in a copy of run 24's
-  build folder, every stage fresh by its key) passed all 20 steps (`MAKE SIGNOFF PASS`) with the same figures. A run of
-  `a6ad7db` from an empty build folder has not been made.
+  through its netlist, four-state reset, targets, clock report, bump sites
+  and the comparison with the base passed, and the views were written and
+  checked.
 
-Release 1.0 (`7d27e4d`, run 20, `runs/release-1.0.rst`) signed off the base
-only: its revision B repair stage was stopped by hand once it had repeated
-run 19's routing, which did not converge. The commits from
-`7d27e4d` to `fb7a493` change revision B's stages and sign-off settings, the
-names of its views, the pending list and the documents; the base's stages
-are the same, and run 24 gave the base every figure of run 20. The commits
-after `fb7a493` change the comparison step of `make signoff` (`a6ad7db`), the
-views' fault case and the documents, and no input of a flow stage.
+Run 26 built the same databases as run 24, the run of release 1.1
+(`fb7a493`), byte for byte: the base's final database has the SHA-256
+`bb5536fd...` and revision B's `decfaa59...`, and every figure of both
+sign-off reports but the bench's simulation time equals run 24's. Release
+1.1 had failed only its comparison step, which `a6ad7db` mended; release 1.0
+(`7d27e4d`, run 20, `runs/release-1.0.rst`) signed off the base only. The
+commits from `fb7a493` to `ebf03d7` change the comparison step of `make
+signoff`, the views' fault case and the documents, and no input of a flow
+stage. The commits after `ebf03d7` add a check to `make views` (each timing
+model's clock-to-output must lie below the slower corner's; it passed on run
+26's views of both revisions), the probe scripts of runs 27 to 29 and the
+documents, and change no input of a flow stage.
 
-## Targets and results, base (run 24)
+## Targets and results, base (run 26)
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -75,11 +74,11 @@ views' fault case and the documents, and no input of a flow stage.
 | Equivalence, RTL comparison, crossings, structure | sign-off checks | all pass | met |
 | Views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, pins, reports | written and checked (`make views`) | met |
 
-## Targets and results, revision B (run 24)
+## Targets and results, revision B (run 26)
 
 Revision B keeps every target of the base; the rows below are those in which
 it differs or that are its own. Every other row of the base's table was met
-by revision B too in run 24.
+by revision B too in run 26.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -92,7 +91,7 @@ by revision B too in run 24.
 | Starting utilization | 55% of the frozen netlist's area | 55.00% | met |
 | Outline | east edge moved west, height and other edges the base's; die at most 30,278 um2 | die 219.024 x 138.240 um (1.58, 30,278 um2), core 214.704 x 133.920 um (1.60); the height is frozen with the macros and the west and north pins, so the aspect falls (difference note) | met |
 | Final utilization | recorded | 60.89% | |
-| Macros, clock root, west and north pins | frozen | unchanged: the sign-off command's frozen check passed; the comparison with the base passed on run 24's databases with `a6ad7db` (in the run it stopped without a verdict, see above) | met |
+| Macros, clock root, west and north pins | frozen | unchanged: the sign-off command's frozen check and the comparison with the base passed | met |
 | East pins | on the new edge, in the base's order and y | 66 pins moved by -12.096 um to the edge at x = 218.928 um, in order (frozen check's pin order; comparison as above) | met |
 | Logic | the frozen netlist | equivalence with the base's synthesized netlist passes | met |
 | Strip cells | placed west of the edge | 5,637 cells, largest move 87.2 um, legal; every signal net routed again without a router violation | met |
@@ -117,35 +116,31 @@ over its two existing stages. The RTL is frozen again at `59bf112`; its
 
 ## Status
 
-Closed in the release run (run 24), for the base and for revision B: every
+Closed in the release run (run 26), for the base and for revision B: every
 check of the sign-off command in both modes at all corners, with the routed
 repair stage in the chain to each GDS; the project's checks (scan shift
 through all eight chains of each final netlist, four-state reset, targets,
-clock report, bump sites, revision B readiness on the base); and the
+clock report, bump sites, revision B readiness on the base, the comparison
+of the two revisions); and the
 hand-off views of both (`make views`, `doc/integration.rst`). The pending
 list is empty.
 
 Open:
 
-- The comparison of the two revisions failed in the release run for a fault
-  of its step, not of the design (see the release above); it passed on the
-  release run's databases with `a6ad7db` and in run 25, but no run of
-  `a6ad7db` from an empty build folder has been made.
 - The DRC deck runs on 68 of 336 windows of the base and 62 of 308 of revision B, as the
   sign-off command samples a die of this size; the other windows were not
   run.
 - The routed base has one fast-corner hold endpoint slightly negative
-  (-0.5 ps in the repair stage's report of run 24, which is run 16's byte for
+  (-0.5 ps in the repair stage's report of run 26, which is run 16's byte for
   byte) before the repair stage, which mends it (+4.7 ps at sign-off);
   the aim that routed hold be positive at every corner before that stage is
-  missed there (`runs/closure.rst`). The cause, found in runs 27 and 28
-  (`runs/routed-hold-probe.rst`): the global-route estimate put 11.3 fF on a
-  profile macro address net that extracts at 7.5 fF, so the endpoint met the
-  10 ps margin there (+14.4 ps) and lost 14.9 ps to routing. In run 29, a
-  trial on the same global routes, hold buffers on the 598 macro inputs
-  under 25 ps there left routed hold at +0.8 ps before the repair stage;
-  the flow does not carry that change, and no release run has been made
-  with it.
+  missed there (`runs/closure.rst`). Runs 27 to 29 traced the cause to the
+  global-route estimate of a profile macro address net, whose load it put
+  well above the extracted one, so that the endpoint met the global-route
+  hold margin and lost it in routing; a trial with hold buffers on the macro
+  inputs at global route left routed hold positive before the repair stage
+  (figures in `runs/routed-hold-probe.rst`). The flow does not carry that
+  change, and no release run has been made with it.
 - Revision B's worst setup slack is small (+5.0 ps at the slow corner, against
   the base's +21.4 ps): the repair stage repairs to a 5 ps margin, and the
   strip cells' longer wires took the rest (difference note).
