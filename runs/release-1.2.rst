@@ -105,7 +105,8 @@ Views check after the release
 
 The check that ``c6ed5bc`` adds to ``make views`` (each model's
 clock-to-output below the slower corner's at every output) was run on run
-26's views of both revisions, in copies, after the run. Both passed::
+26's views of both revisions, in copies, after the run. Both passed (the
+folder names of the copies are left out of the lines below)::
 
     VIEWS PASS: 189 pins, 3 models, 32 files checked (base)
     model SS: clock-to-output 365.6 to 724.9 ps at the smallest load, 85 pins

@@ -15,9 +15,13 @@ What was run
   the worst endpoint's path with its clocks, and the 30 worst fast-corner
   hold endpoints of each clock.
 - Run 27: the global-route stage of ``ebf03d7`` on run 24's ``4_cts.odb``,
-  written by ``scripts/probes/make_grt_hold_trial.py`` (the stage with the
-  hold repair printing each iteration and the worst endpoints reported at
-  the end), on four threads in a folder of its own. Its global route,
+  with the hold repair printing each iteration and the worst endpoints
+  reported at the end, on four threads in a folder of its own. Runs 27 and
+  28 used a copy of the stage edited by hand;
+  ``scripts/probes/make_grt_hold_trial.py`` was written after them to make
+  the same script from the stage, and its output has the same commands (the hand copy also
+  wrote a second database and read an environment variable that was never
+  set). Run 27's global route,
   repairs and summaries equal run 24's stage log to the digit (setup -38.2 ps
   before repair and -0.4 ps after it at the slow corner, hold +6.4 ps at the
   fast corner after it, 257 setup buffers and the same endpoint names).
@@ -37,8 +41,9 @@ Before the repair stage, extracted, fast corner::
     u_ingest/beat_data[23]$_DFF_P_/SI           267.86  268.95    1.09 (MET)
     u_prof/wdata_q[28]$_DFF_P_/D                279.43  282.30    2.87 (MET)
 
-The path runs from ``u_prof/addr_q[1]`` through the two hold buffers that
-the tree stage gave it (``hold13250``, ``hold13251``) and an inverter to the
+The path runs from ``u_prof/addr_q[1]`` through two hold buffers that the
+global-route stage's repair gave it (``hold13250`` and ``hold13251``, which
+``5_1_grt.odb`` holds and ``4_cts.odb`` does not) and an inverter to the
 profile macro's address pin, which needs 50 ps of hold. The same path in
 run 27, on the global routes after that stage's repair, and routed:
 
@@ -98,12 +103,20 @@ Run 29: a hold margin for the macro inputs
 ``scripts/probes/macro_hold_trial.tcl`` took run 24's ``5_1_grt.odb`` and
 put a ``BUFx2_ASAP7_75t_R`` 1 um west of each macro input pin whose
 fast-corner hold slack on the global routes was under 25 ps: 598 of the 740
-data, address and control inputs of the ten macros. It legalized the cells
+data, address and control inputs of the ten macros. The 25 ps are the
+stage's 10 ps margin and the 15 ps that the worst macro input lost to
+routing above. Two tries came before it: the first compared the slack,
+which the tool gives in the constraints' ps, with a figure in seconds and
+chose no pin; the second put each buffer on its pin's centre, on the
+macro's edge, and ``insert_buffer`` stopped on a floating-point exception
+inside the detailed placer (``pointOffMacro``). The script as committed
+places the buffers off the macro and legalizes once before the first. It legalized the cells
 (largest move 7.3 um), routed the touched nets globally again and saved the
 database; the flow's detailed-routing stage (``flow/stages/route.tcl`` of
 ``ebf03d7``) then routed it on four threads, beside run 26, in 1 h 46 min,
-to no router violation. Extracted as the repair stage extracts,
-before any repair:
+to no router violation. ``flow/stages/extract.tcl`` (``EXTRACT_STAGE=5_route``),
+which the repair stage calls for its own extraction, wrote ``eco_before.spef``,
+and ``scripts/probes/routed_hold.tcl`` read it, before any repair:
 
 =================================  ==================  ==================
 Before the repair stage            Run 24 (as built)   Run 29 (trial)

@@ -2,7 +2,10 @@
 # base: each macro input whose fast-corner hold slack on the global routes is
 # under TRIAL_MACRO_HOLD_PS (default 25) gets a BUFx2 at the pin, then the
 # cells are legalized, the touched nets routed globally again, and the result
-# saved as BUILD_DIR/5_1_grt.odb, from BUILD_DIR/5_1_grt.in.odb
+# saved as BUILD_DIR/5_1_grt.odb, from BUILD_DIR/5_1_grt.in.odb; 25 ps is
+# the stage's 10 ps margin and the 15 ps that the worst macro input lost to
+# routing in run 24 (runs/routed-hold-probe.rst); the session is set up as
+# the global-route stage sets it up, without touching a flow file
 #   env DESIGN=magdalena_toa BUILD_DIR=FOLDER NUM_THREADS=4 \
 #       openroad -no_init -threads 4 -exit scripts/probes/macro_hold_trial.tcl
 source flow/lib/common.tcl

@@ -1,6 +1,8 @@
 # hold at the fast corner of a routed base before the repair stage, with the
 # extraction that the repair stage read (eco_before.spef): the summary, the
-# worst endpoint of run 24 and the 30 worst endpoints of each clock
+# worst endpoint of run 24 and the 30 worst endpoints of each clock; the
+# session is set up as the repair stage sets it up, and no flow file is
+# shared, so that the probe changes no stage's key
 #   env DESIGN=magdalena_toa BUILD_DIR=FOLDER NUM_THREADS=4 openroad -no_init -threads 4 -exit scripts/probes/routed_hold.tcl
 source flow/lib/common.tcl
 source flow/stages/corners.tcl
