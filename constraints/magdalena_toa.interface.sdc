@@ -10,9 +10,15 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the macros have a typical view only, so they take a wider derate
+# the macros have a typical view only, so both their delays and their setup
+# and hold checks take 10%, pessimistic each way: clock-to-output 0.90 early
+# and 1.10 late; the checks 1.10 in both, since the early factor scales the
+# hold requirement and the late one the setup requirement (50 ps in the view,
+# 55 ps here)
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 source constraints/signoff_sdc.tcl
 set core_outside [at_mean_arrival core_clk]

@@ -401,8 +401,10 @@ driver must be paid for out of the budget. The resets have no budget at the
 ports and no hold requirement. Inside the block, the path from each reset
 port to its synchronizers is bounded by one core period (888.8 ps), so that
 the release reaches the synchronizers of both domains within that time. The
-block is timed with derates of 5% on cells and nets and 10% on the macros,
-which have a typical view only.
+block is timed with derates of 5% on cells and nets. The macros have a
+typical view only, so their delays and their setup and hold checks take 10%,
+each pessimistic: the 50 ps setup and hold requirements of the view are
+timed as 55 ps.
 
 Run 10 missed the hold check from ``scan_in[3]`` by 17.6 ps at the slow
 corner. The flow now repairs every data input against a hold budget 30 ps
