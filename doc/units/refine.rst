@@ -87,8 +87,8 @@ v << -e(v) otherwise, so that 2^15 <= n(v) < 2^16. Then
 * z = floor(n(\|H\|) 2^13 / n(G)), 14 quotient bits from a restoring divider,
 * P = 20861 z, where 20861 = round(2^25 / (2 pi) / 2^8),
 * r = e(G) - e(\|H\|) - F + E + 2a + 5,
-* if r < 9 the iterations end, since the step is then at least 333,776 units,
-  more than twice the window,
+* if r < 9 the iterations end, because the step is then at least 333,776 units
+  (more than twice the window for *N* of 64 and more),
 * otherwise the magnitude is (P + 2^(r-1)) >> r and the step carries the sign
   of H.
 
@@ -194,9 +194,14 @@ Case                                        RMS error  Max error  Within    Floa
 
 With a second path 20 dB stronger 10 bins later and the start at the weaker
 path, 20 runs end within 2.6e-4 bin of the weaker path's local maximum of the
-tapered periodogram. Every step of every run lies within 8 units or 1 % of the
-floating-point step taken on the same 12-bit phases, so the errors above come
-from the noise and from the phase resolution, not from the unit's arithmetic.
+tapered periodogram. The step check, run as
+``python3 tests/unit/refine/steps.py``, adds 200 channels at each of *N* = 48,
+400 and 816, with one path at 30 dB SNR per subcarrier, amplitudes 2000 and
+12000 and starts 1/64 and 0.5 bin off. At *N* = 400 and 816 every step of
+every run lies within 8 units or 1 % of the floating-point step taken on the
+same 12-bit phases, so the errors above come from the noise and from the phase
+resolution, not from the unit's arithmetic. At *N* = 48 the steps lie within
+32.7 units or 1 % of it (-106 against -73.3 at the worst).
 
 At 30 dB and *N* = 48 the noise alone gives an RMS error near 0.06 bin, so no
 estimator reaches 0.002 bin there. Without noise, *N* = 48 is limited by the
