@@ -82,10 +82,12 @@ ignored.
 the cycle after the transfer of the beat that ends the ingest. The block
 starts an estimate, by copying the configuration, once ``chest_valid`` is high
 while it is idle, ``ENABLE`` is set and the trig table is loaded with no table
-word waiting. ``chest_ready`` rises some 20 cycles later and stays low while
-the block processes the estimate, while the core is in reset and while no
-estimate has started. Starting on waiting input keeps the trig macro free for
-table loads while no estimate is due. The next estimate can start once the
+word waiting. ``chest_ready`` rises 25 to 34 ``core_clk`` cycles later at the
+rated clocks, and later while a configuration write accepted before ``COPY``
+is set waits for its data word. It stays low while the block processes the
+estimate, while the core is in reset and while no estimate has started.
+Starting on waiting input keeps the trig macro free for table loads while no
+estimate is due. The next estimate can start once the
 previous estimate's refinement has finished and its report has been handed
 to the report stream. The cycle count of an estimate runs from the transfer
 of its first beat to the transfer of its report.
@@ -138,7 +140,8 @@ Flag   Name          Set when
 ``rpt_valid`` stays high until the transfer. The next estimate may be taken
 and processed while a report waits. Its own report is held back until the
 previous report has been taken, and the block then takes no new estimate
-until that report has left. Back-pressure therefore never loses a report.
+until that report has been handed to the report stream. Back-pressure
+therefore never loses a report.
 
 Register ring
 -------------
@@ -146,7 +149,8 @@ Register ring
 The ring is a one-way stream of 16-bit words with a valid bit, clocked by
 ``reg_clk``. The node passes every word from ``ring_in`` to ``ring_out`` with
 a latency of exactly two ``reg_clk`` cycles, and changes only the words of
-frames that it executes or whose hop count it decrements.
+frames that it executes or whose hop count it decrements. ``ring_out_data``
+is free while ``ring_out_valid`` is low.
 
 A frame is two valid words, a header and a data word. Idle cycles may
 separate them, and the first valid word after reset is a header.
@@ -180,11 +184,12 @@ Address  Name                   Access  Reset     Function
                                                   bit 3 ``FIFO_FULL``
 0x03     ``SUBCARRIERS``        RW      816       estimate length *N*; a write is clamped to 16 to 816
 0x04     ``DELAY_MIN``          RW      0x3E0     earliest delay in coarse bins, 10-bit two's complement
-0x05     ``SEARCH_BINS``        RW      256       bins searched from ``DELAY_MIN``, 1 to 1024 (11 bits)
+0x05     ``SEARCH_BINS``        RW      256       bins searched from ``DELAY_MIN``, 1 to 1024 (11 bits);
+                                                  other values are not allowed
 0x06     ``NOISE_START``        RW      512       first bin of the noise window, 10 bits
 0x07     ``NOISE_LOG2``         RW      8         noise window length 2^n bins; a write is clamped to 0 to 8
-0x08     ``NOISE_MARGIN``       RW      6803      threshold over the noise floor, power code units (10 dB)
-0x09     ``PEAK_MARGIN``        RW      16328     threshold under the peak, power code units (24 dB)
+0x08     ``NOISE_MARGIN``       RW      6803      threshold over the noise floor, unsigned, power code units (10 dB)
+0x09     ``PEAK_MARGIN``        RW      16328     threshold under the peak, unsigned, power code units (24 dB)
 0x0A     ``NEWTON_ITERATIONS``  RW      6         Newton iterations, 0 to 15
 0x0B     ``ESTIMATES``          R       0         reports issued, modulo 2^16
 0x0C     ``ERRORS``             R       0         estimates with flag ``LENGTH``, modulo 2^16
@@ -194,8 +199,9 @@ Address  Name                   Access  Reset     Function
 
 Unused bits read as zero and ignore writes. Values wider than a register are
 truncated to its width, except where a clamp is given, which acts on the
-whole 16-bit data word. A read of ``TABLE_DATA`` returns zero. A write to a
-read-only register is answered with ``STATUS`` 1 and changes nothing.
+whole 16-bit data word, read as unsigned. A read of ``TABLE_DATA`` returns
+zero. A write to a read-only register is answered with ``STATUS`` 1 and
+changes nothing.
 
 ``STATUS`` bits ``TABLE_READY`` and ``BUSY`` are core-domain flags seen
 through synchronizers, so they lag the core by up to three ``reg_clk`` cycles.
@@ -276,8 +282,10 @@ While the core is in reset, ``chest_ready`` and ``rpt_valid`` are low. While
 the ring domain is in reset, ``ring_out_valid`` is low and incoming words are
 dropped. A reset ends, for the purpose of the ports, three cycles of its own
 clock after the port rises. A ring frame whose header arrives in that third
-cycle or later is handled. A host that loses a table word through a reset
-sees ``TABLE_READY`` clear and loads the table again.
+cycle or later is handled. A core reset clears ``TABLE_READY``. A ring reset
+alone drops the words in the FIFO and the held pieces and sets
+``TABLE_INDEX`` to 0, while ``TABLE_READY`` keeps its value, so a host whose
+table load a ring reset met loads the table again from word 0.
 
 Requests that meet
 ------------------

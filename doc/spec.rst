@@ -197,9 +197,9 @@ subcarrier k, with u_max = floor((N+1)^2 / 4) and L the bit length of u_max,
 * the tapered estimate is ``sat16(rnd(x t(k), 15))`` for each of I and Q.
 
 The window's first sidelobe lies 27.7 dB below the main lobe at 2.8 coarse
-bins, the next ones 37.8 dB down at 4.2 bins and 50 dB down at 6.8 (for N =
-816). The default ``PEAK_MARGIN`` of 24 dB therefore keeps every sidelobe of a
-path under the threshold, while a path 20 dB under a stronger one is still
+bins, the next ones 37.8, 44.8 and 50.3 dB down at 4.2, 5.5 and 6.8 bins (for
+N = 816). The default ``PEAK_MARGIN`` of 24 dB therefore keeps every sidelobe
+of a path under the threshold, while a path 20 dB under a stronger one is still
 found. A climb from the first crossing to the next local maximum would stop on
 that first sidelobe, or on two equal codes near a peak at the fine zoom
 spacing, which is why the region's largest code is taken instead. Without it, a path 20 dB above the noise per subcarrier
@@ -257,7 +257,8 @@ Destinations
 
 A pass reads one side and writes the other, starting from the side that holds
 the input. The last pass of a coarse transform writes the power code of
-u_r^2 + u_i^2 of each output into the profile macro instead, and the last
+the squared magnitude of each stored output ``sat16(rnd(u, s))`` and
+``sat16(rnd(v, s))`` into the profile macro instead, and the last
 pass of a filter transform writes its outputs into the filter range of the
 subcarrier macros. Ten passes from side A therefore end on side A.
 
@@ -332,7 +333,8 @@ Coarse profile
 
 * The noise floor is the code of the mean of the linear values of the
   2^``NOISE_LOG2`` bins from ``NOISE_START``, counted modulo 1,024. The sum is
-  exact and the mean is the sum shifted right by ``NOISE_LOG2``.
+  exact in units of 2^-11, and the mean is the sum shifted right by
+  ``NOISE_LOG2`` in the same units, so its code carries the fraction.
 * The peak is the largest code among the ``SEARCH_BINS`` bins from
   ``DELAY_MIN``, counted modulo 1,024.
 * The threshold is the larger of noise + ``NOISE_MARGIN`` and
@@ -380,8 +382,9 @@ The Newton step is then
 
 which a sequential divider forms in a few dozen cycles. The delay is held in
 units of 2^-16 bin, modulo 2^26. A step that meets D >= 0, or moves the delay
-more than 104 x 64 x 16 units from d2 x 16, ends the iterations with flag
-``NEWTON`` and the delay d2 x 16.
+more than 104 x 64 x 16 units from d2 x 16, or meets r < 9 (chapter "Refine
+unit arithmetic"), ends the iterations with flag ``NEWTON`` and the delay
+d2 x 16.
 
 The widths, roundings and the divider of this section are given exactly in
 the chapter "Refine unit arithmetic", which the model follows. The largest

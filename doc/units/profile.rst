@@ -33,8 +33,8 @@ exact for 256 values below 2^42.
 After the sweep, the sum is shifted right by ``NOISE_LOG2``. It is then
 normalized in place by shifts of 16, 4 or 1 bits, whichever keeps it at
 2^11 or more, until it is below 2^12, while the shifts are counted. The code
-is the low 11 bits with the exponent shifts + 1, or the value itself below
-2^11. This is the power code of the mean, and it takes at most seven cycles.
+is the low 11 bits with the exponent shifts. This is the power code of the
+mean, and it takes at most seven cycles.
 
 The threshold is applied as two limits, noise + ``NOISE_MARGIN`` and peak -
 ``PEAK_MARGIN``, as signed values. A code reaches the threshold when it

@@ -29,7 +29,7 @@ The node is a two-stage pipeline in ``reg_clk``. A word presented on
 ``ring_in`` in cycle t is held in the input register in cycle t+1, where it is
 decoded, and leaves from the output register in cycle t+2. Every word takes
 this path, so the latency is exactly two cycles and idle cycles pass through
-unchanged.
+as idle cycles.
 
 A frame flag records whether the next valid word is a header or a data word.
 The status of a frame is fixed while its header is in the input register,
@@ -60,7 +60,8 @@ Status   Own frame
 
 A write to a read-only register (``ID``, ``STATUS``, ``ESTIMATES``,
 ``ERRORS``) is answered with status 1 and ignored. ``SUBCARRIERS`` is clamped
-to 16 to 816 on the whole 16-bit data word before it is stored.
+to 16 to 816 on the whole 16-bit data word, read as unsigned, before it is
+stored.
 
 Register file
 -------------
