@@ -201,7 +201,10 @@ tapered periodogram. The step check, run as
 every run lies within 8 units or 1 % of the floating-point step taken on the
 same 12-bit phases, so the errors above come from the noise and from the phase
 resolution, not from the unit's arithmetic. At *N* = 48 the steps lie within
-32.7 units or 1 % of it (-106 against -73.3 at the worst).
+32.7 units or 1 % of it (-106 against -73.3 at the worst). The bound is not
+kept at every input level. With ``--amplitudes 100`` the check misses at
+*N* = 400 and 816 too, by up to 28.1 and 8.7 units (-1084 against -1055.9 at
+the worst).
 
 At 30 dB and *N* = 48 the noise alone gives an RMS error near 0.06 bin, so no
 estimator reaches 0.002 bin there. Without noise, *N* = 48 is limited by the

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Check script: the refine model's Newton steps against the floating-point step on the same phases.
 
-Run from the repository root as python3 tests/unit/refine/steps.py.
+Run from the repository root as python3 tests/unit/refine/steps.py, or with
+--amplitudes A [A ...] for other input levels.
 """
 
 import sys
@@ -37,13 +38,19 @@ def steps(samples, start_bins, table):
 
 
 def main():
+    amplitudes = AMPLITUDES
+    if len(sys.argv) > 2 and sys.argv[1] == "--amplitudes":
+        amplitudes = tuple(float(value) for value in sys.argv[2:])
+    elif len(sys.argv) > 1:
+        print("usage: steps.py [--amplitudes A [A ...]]")
+        return 2
     table = common.trig_table()
     rng = np.random.default_rng(48)
     misses = 0
     print("%-4s %6s %8s %8s %10s" % ("N", "steps", "beyond", "step", "float"))
     for count in (48, 400, 816):
         pairs = []
-        for amplitude in AMPLITUDES:
+        for amplitude in amplitudes:
             for offset in OFFSETS:
                 for _ in range(TRIALS):
                     truth = float(rng.uniform(-400, 400))
