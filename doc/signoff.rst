@@ -237,8 +237,9 @@ Case                                     Fault                                  
                                          a renamed model pin, renamed hold arcs, a pin on M8, a       in the integration notes
                                          driving cell in the models' SDC, a renamed model cell, the
                                          slow model as the fast one, a missing timing report
-``tests/cases/unannotated_spef``         a SPEF with one net for the path class and clock branch      PATH CLASSES FAIL and
-                                         scripts                                                      CLOCK BRANCHES FAIL
+``tests/cases/unannotated_spef``         a SPEF with one net for the path class, clock branch and     PATH CLASSES FAIL, CLOCK
+                                         macro path scripts                                           BRANCHES FAIL and MACRO
+                                                                                                      PATHS FAIL
 ``tests/cases/floorplan_south_pin``      a pin on the south edge                                      the floorplan check's pin
                                                                                                       edges item
 =======================================  ===========================================================  ===========================

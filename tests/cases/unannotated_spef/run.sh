@@ -1,6 +1,6 @@
 #!/bin/bash
-# the path class and clock branch scripts must refuse a SPEF that leaves
-# the design's nets without parasitics, here one with a single port net
+# the path class, clock branch and macro path scripts must refuse a SPEF that
+# leaves the design's nets without parasitics, here one with a single port net
 set -u
 cd "$(dirname "$0")/../../.."
 database=${1:?usage: run.sh ROUTED_DATABASE}
@@ -26,6 +26,17 @@ if [ $status -ne 0 ] && [ -n "$line" ] && ! grep -q "^CLOCK BRANCHES DONE" $work
     echo "TEST PASS clock_branches: $line"
 else
     echo "TEST FAIL clock_branches: no failure, exit $status (log in $work/clock_branches.log)"
+    failed=$((failed + 1))
+fi
+
+CHECK_DB=$database MACRO_SPEF=$spef NUM_THREADS=2 openroad -no_init -threads 2 -exit scripts/macro_paths.tcl > $work/macro_paths.log 2>&1
+status=$?
+line=$(grep -m 1 "^ANNOTATION FAIL" $work/macro_paths.log)
+if [ $status -ne 0 ] && [ -n "$line" ] && grep -q "^MACRO PATHS FAIL" $work/macro_paths.log &&
+    ! grep -q "^MACRO PATHS DONE" $work/macro_paths.log; then
+    echo "TEST PASS macro_paths: $line"
+else
+    echo "TEST FAIL macro_paths: no failure, exit $status (log in $work/macro_paths.log)"
     failed=$((failed + 1))
 fi
 
