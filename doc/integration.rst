@@ -12,11 +12,12 @@ and its ports, so the top level instantiates either one the same way; its
 views are written into ``build/views/magdalena_toa/`` and
 ``build/views/magdalena_toa_revb/``.
 
-The figures below are those of run 24, ``make signoff`` on a clean checkout
-of the commit of release 1.1 with an empty build folder, and of its views of
-both revisions. Run 26, the same on the commit of release 1.2, built the
-same databases of both revisions byte for byte and gave every figure again
-(``runs/release-1.2.rst``). The
+The base's figures below are those of run 30, ``make signoff`` on a clean
+checkout of ``cc48e51`` with an empty build folder, and of its views.
+Revision B's are those of run 24, the run of release 1.1, which run 26
+(release 1.2) repeated byte for byte (``runs/release-1.2.rst``). They were
+made before the macros' setup and hold checks were derated, and revision B
+has no layout under the derated checks (Revisions). The
 tables of ports, clock latency, supply pins and bump feed points were printed
 by ``scripts/integration_tables.py`` from each revision's views::
 
@@ -124,29 +125,29 @@ arrivals at each group of sinks, which the port budgets are counted from
 block's SDC, whose driving cell at the clock port and derates the models
 leave out, so its arrivals lie above the models' figures.
 
-Base, run 24:
+Base, run 30:
 
 ======  ===============  ==============
 Corner  core_clk, model  reg_clk, model
 ======  ===============  ==============
-SS      323 to 410 ps    214 to 250 ps
-TT      243 to 315 ps    161 to 189 ps
-FF      197 to 263 ps    131 to 156 ps
+SS      323 to 412 ps    214 to 250 ps
+TT      243 to 317 ps    161 to 190 ps
+FF      197 to 264 ps    131 to 156 ps
 ======  ===============  ==============
 
 ======  ========  =========  =====  ======================  =====
 Corner  Clock     Sinks      Count  Arrival min, mean, max  Skew
 ======  ========  =========  =====  ======================  =====
-slow    core_clk  stream     128    396, 413, 425 ps        29 ps
-slow    core_clk  registers  6363   375, 406, 447 ps        72 ps
+slow    core_clk  stream     128    393, 407, 425 ps        32 ps
+slow    core_clk  registers  6363   375, 402, 449 ps        75 ps
 slow    core_clk  macros     10     415, 434, 446 ps        31 ps
-slow    reg_clk   ring       35     265, 268, 271 ps        6 ps
-slow    reg_clk   registers  529    254, 267, 279 ps        25 ps
-fast    core_clk  stream     128    237, 256, 268 ps        30 ps
-fast    core_clk  registers  6363   224, 249, 284 ps        60 ps
-fast    core_clk  macros     10     256, 272, 284 ps        28 ps
-fast    reg_clk   ring       35     161, 164, 167 ps        6 ps
-fast    reg_clk   registers  529    151, 161, 171 ps        20 ps
+slow    reg_clk   ring       35     264, 267, 272 ps        8 ps
+slow    reg_clk   registers  529    254, 268, 280 ps        26 ps
+fast    core_clk  stream     128    235, 251, 267 ps        32 ps
+fast    core_clk  registers  6363   223, 246, 285 ps        61 ps
+fast    core_clk  macros     10     256, 272, 280 ps        24 ps
+fast    reg_clk   ring       35     160, 163, 168 ps        8 ps
+fast    reg_clk   registers  529    151, 161, 172 ps        21 ps
 ======  ========  =========  =====  ======================  =====
 
 Revision B, run 24:
@@ -204,7 +205,7 @@ The block has one supply domain with the nets ``VDD`` and ``VSS``. Its supply
 pins are the M9 straps, which run the height of the core. Revision B drops
 the straps east of its edge.
 
-Base, run 24:
+Base, run 30:
 
 ===  =====  =====  =======================================  ====================
 Net  Layer  Width  Strap centres                            Extent
@@ -249,11 +250,11 @@ VSS  x = 214.16  y = 3.12 to 17.12; y = 81.12 to 97.12
 ===  ==========  ========================================
 
 ======================================  ===================================  ===================================
-Figure                                  Base, run 24                         Revision B, run 24
+Figure                                  Base, run 30                         Revision B, run 24
 ======================================  ===================================  ===================================
-power, workload at the typical corner   73.4 mW, of which 56.7 mW in macros  73.5 mW
+power, workload at the typical corner   73.5 mW, of which 56.7 mW in macros  73.5 mW
 static drop at 0.7 V, VDD               1.45% (10.1 mV), limit 3%            1.45% (10.1 mV)
-static drop at 0.7 V, VSS               1.48% (10.4 mV), limit 3%            1.49% (10.4 mV)
+static drop at 0.7 V, VSS               1.49% (10.4 mV), limit 3%            1.49% (10.4 mV)
 ======================================  ===================================  ===================================
 
 The power and the drop are estimates, because the macros have a typical view
@@ -268,8 +269,8 @@ those of revision B into ``build/views/magdalena_toa_revb/``; ``make signoff``
 runs both. It needs the run's ``final.odb`` and
 ``final.gds`` and the output of its sign-off run, and it stops when any of
 them is missing or when the sign-off run read another database or GDS.
-In run 24 it took 143 s for each revision, with eight
-OpenROAD threads.
+In run 30 it took 155 s for the base, with eight OpenROAD
+threads.
 
 =====================================  ====================================================================
 File                                   Made by
@@ -296,7 +297,7 @@ File                                   Made by
 
 The netlists leave out the physical-only cells (fillers, decaps, taps), as
 the flow's own final netlist does. The netlist without supply pins equals
-that netlist in run 24, for each revision.
+that netlist in run 30 for the base and in run 24 for revision B.
 
 The abstract holds every signal pin, the supply pins on the M9 straps, and an
 obstruction over the whole outline on each layer that the layout uses, M1 to
@@ -329,12 +330,13 @@ and ``sdc/magdalena_toa.shift.sdc``. The sign-off SDCs name the block's own
 register pins as references of the port delays, so they serve only in a
 session that holds the block's netlist. The kit's extraction rules have one
 process corner, so the three parasitics files of run 24 are the same
-extraction. The models' cell area (17,256 um2 for the base and 17,257 um2 for revision B in run 24) is the sum of the
+extraction. The models' cell area (17,273 um2 for the base in run 30, 17,257 um2 for
+revision B in run 24) is the sum of the
 cells' Liberty areas and not the outline.
 
 ``make views`` checks what it wrote before it moves the folder into place.
 The pin table, the abstract, both netlists and each model must name the same
-signal pins (189 in run 24, for each revision). The abstract must hold ``VDD`` and ``VSS`` and no
+signal pins (189 in runs 24 and 30). The abstract must hold ``VDD`` and ``VSS`` and no
 signal pin above M7. Each model must hold setup, hold, clock-to-output and
 clock latency arcs, and the models' SDC must hold no ``set_driving_cell``.
 The corners are named from slow to fast, and each model's clock-to-output
@@ -408,10 +410,17 @@ timed as 55 ps.
 
 Run 10 missed the hold check from ``scan_in[3]`` by 17.6 ps at the slow
 corner. The flow now repairs every data input against a hold budget 30 ps
-tighter than the sign-off's. In run 24 the hold slack of both revisions is
-positive in both modes at every corner (+4.7 ps at worst for the base and
-+5.0 ps for revision B, both at the fast corner), so the top need not make up
-anything beyond the budgets above.
+tighter than the sign-off's. In run 30 the base's hold slack is positive in
+both modes at every corner (+2.2 ps at worst, at the fast corner), so the
+top need not make up anything beyond the budgets above.
+
+Paths that start or end at a macro rest on the macro's typical-only view,
+so their slack is an estimate. In run 30 the base's worst slack into a macro
+input is +443.4 ps for setup at the slow corner and +5.2 ps for hold at the
+fast corner, and out of a macro +520.2 ps for setup and +165.4 ps for hold,
+against +4.9 ps and +2.2 ps over all paths (``scripts/macro_paths.tcl``,
+``runs/macro-check-derate.rst``). No worst path of the block starts or ends
+at a macro.
 
 
 Revisions
@@ -429,12 +438,17 @@ they differ in:
   east end; the bump feed points are the same;
 - timing inside the block: revision B's worst setup slack at the slow corner
   is +5.0 ps against the base's +21.4 ps, and its hold slack is within 2 ps of
-  the base's at every corner (run 24); the clock latencies differ by under
-  1 ps;
+  the base's at every corner (run 24, without the macro check derate); the
+  clock latencies differ by under 1 ps;
 - the views, in ``build/views/magdalena_toa_revb/``, named
   ``magdalena_toa_revb.*``.
 
-Both revisions are signed off in release 1.2 (run 26), in which every step
+Under the constraints of ``cc48e51``, which derate the macros' checks, the
+base is signed off (run 30) and revision B is not: in run 30 its repair
+stage stopped with an OpenROAD error (``RSZ-0074``) before it finished, so
+it has no layout, and release 1.2's revision B misses hold at a macro input
+by 0.001 ps under them (run 31). Both revisions are signed off in release
+1.2 (run 26), under the constraints before ``cc48e51``, in which every step
 of ``make signoff`` passed, the comparison of the two revisions among them.
 Release 1.1 (run 24) gave both the same verdicts and figures, but its
 comparison step stopped without a verdict, for a fault of how ``make

@@ -221,6 +221,18 @@ faults failed its item, and the unchanged databases passed all six.
 Status
 ------
 
+Under the constraints of ``cc48e51``, which time the macros' setup and hold
+checks with their 10% derate, revision B is not signed off. In run 30
+(``make signoff`` of ``cc48e51`` on a clean checkout, with the base laid out
+again) the outline stage passed, and the repair stage repaired setup from
+-31.4 ps and hold, routed the change and then stopped in its design-repair
+round with an OpenROAD error (``RSZ-0074``, a global route that reaches one
+of a net's pins only) on a net that the stage had not changed
+(``runs/macro-check-derate.rst``). Revision B therefore has no layout under
+those constraints, and release 1.2's revision B misses hold at a macro input
+by 0.001 ps under them (run 31). The rest of this section and the table
+below are release 1.2's, made before the derate.
+
 Revision B is signed off in release 1.2: run 26, ``SIGNOFF_RECORD=1 make
 signoff`` of ``ebf03d7`` on a clean checkout with an empty build folder,
 passed all 20 steps, the comparison with the base among them, and built

@@ -134,7 +134,12 @@ call lacked revision B's name. Run 25, ``make signoff`` of the mended
 commit ``a6ad7db`` in a copy of run 24's build folder, passed all 20 steps.
 Release 1.2's run, run 26 (``ebf03d7``, a clean checkout with an empty build
 folder), passed all 20 steps and gave both revisions every figure of run 24
-(``runs/release-1.2.rst``).
+(``runs/release-1.2.rst``). Release 1.3's run, run 30 (``cc48e51``, a clean
+checkout with an empty build folder), times the macros' setup and hold
+checks with their 10% derate and lays the block out again. It gave the base
+SIGNOFF PASS, and revision B's repair stage stopped with an OpenROAD error,
+so revision B had no layout and its steps failed
+(``runs/macro-check-derate.rst``).
 
 Project checks
 --------------
@@ -210,6 +215,32 @@ frozen in revision B. A clock root is a clock port or the buffer that it
 drives. A trunk buffer is a buffer on a clock tree ahead of the clock gates
 that drives another clock buffer, so the leaf buffers are left out. A
 database without clock buffers fails the trunk item.
+
+Paths at the macros
+~~~~~~~~~~~~~~~~~~~
+
+The macros have a typical timing view only, so the slack of every path that
+ends at a macro input or starts at a macro is an estimate. The constraints
+widen the macros' delays and their setup and hold checks by 10% for it.
+``scripts/macro_paths.tcl`` prints the worst setup and hold slack of those
+two path classes beside the worst of all paths, for each mode and corner,
+and the full report of the worst hold and setup path into a macro at the
+fast corner, whose ``library hold time`` and ``library setup time`` lines
+show the derated 55 ps. Each corner is timed in a session of its own. With
+``MACRO_CHECK_DERATE=0`` it sets the check derate back to 1.0, to show what
+the derate costs. It is a report, not a step of ``make signoff``, and it
+fails when a session fails, a figure is missing or a driver with a load has
+no parasitics::
+
+  CHECK_DB=build/magdalena_toa/final.odb MACRO_SPEF=build/magdalena_toa/final.spef \
+      openroad -no_init -exit scripts/macro_paths.tcl
+
+On the final databases of runs 30 and 31, its worst slack over all paths
+equalled the sign-off command's for setup at the slow corner and for hold at
+every corner. At the typical and fast corners, where the worst setup paths
+start or end at a port, its setup slack differed from the command's by 5 to
+8 ps either way, a difference whose cause was not traced, so only the macro
+classes are taken from it.
 
 Failure tests
 -------------

@@ -16,7 +16,12 @@ and 28 are trials of the global-route stage: run 27's slack and hold are
 on the global routes after that stage's repair (hold at the fast corner),
 and run 28 was stopped in its hold repair. Run 29's figures are extracted,
 before the repair stage, from the flow's own timing and not from the
-sign-off command; its DRC column is the router's violations.
+sign-off command; its DRC column is the router's violations. Run 30 has a
+row for each revision; its revision B row, like run 19's, gives the repair
+stage's figures before the repair, since the stage stopped. Run 31 rebuilt
+run 26's databases of both revisions byte for byte, for the figures before
+the macro check derate, and ran no sign-off, so its rows repeat run 26's
+figures.
 
 =====  ==========================  ===============  ========  =========  ========  ========  =====  ===================  ======================================
 Run    Commit / database           Stage            WNS (ps)  TNS (ns)   Hold      Overflow  DRC    Area (cells, um2)    Record
@@ -52,4 +57,8 @@ Run    Commit / database           Stage            WNS (ps)  TNS (ns)   Hold   
 27     run 24's 4_cts.odb          global route     -0.4      -0.0004    +6.4      0         n/a    n/a                  routed-hold-probe
 28     run 24's 4_cts.odb          global route     n/a       n/a        n/a       n/a       n/a    n/a                  routed-hold-probe
 29     run 24's 5_1_grt.odb        detailed route   +18.0     0          +0.8      0         0      n/a                  routed-hold-probe
+30     cc48e51, clean checkout     make signoff     +4.9      0          +2.2      0         0      80,622 / 10,401      macro-check-derate
+30 B   cc48e51, the same run       revision B       -31.4     -0.340     +2.7      n/a       n/a    n/a                  macro-check-derate
+31     26dc6a3, clean build        GDS              +21.4     0          +4.7      0         0      80,368 / 10,384      macro-check-derate
+31 B   26dc6a3, the same run       revision B       +5.0      0          +5.0      0         0      80,374 / 10,385      macro-check-derate
 =====  ==========================  ===============  ========  =========  ========  ========  =====  ===================  ======================================

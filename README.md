@@ -14,68 +14,77 @@ edge.
 
 <img src="runs/routed.png" alt="routed layout of the base" width="480">
 
-The picture is the routed base of run 26 (the same file as in runs 20 and
-24): the five macro columns, the pins on the west, north and east edges and
-the keep-out at the south-west corner.
-`runs/routed_revb.png` is revision B of the same run.
+The picture is the routed base of run 30: the five macro columns, the pins
+on the west, north and east edges and the keep-out at the south-west corner.
+`runs/routed_revb.png` is revision B of run 26.
 
-## Release 1.2
+## State at `cc48e51` (run 30)
 
-Release 1.2 is commit `ebf03d7`. Its figures come from run 26,
-`SIGNOFF_RECORD=1 make signoff` on a clean checkout of `ebf03d7` with an
-empty build folder (`runs/release-1.2.rst`); every figure in this README is
-that run's. All 20 steps passed (`MAKE SIGNOFF PASS`).
+The constraints of `cc48e51` time the macros' setup and hold checks with
+the 10% derate that their typical-only view takes (55 ps for the view's
+50 ps), as their delays already were. Under them, run 26's layout (release
+1.2, rebuilt byte for byte in run 31) misses hold at a macro input at the
+fast corner: by 0.2 ps in the base and by 0.001 ps in revision B. Run 30,
+`SIGNOFF_RECORD=1 make signoff` on a clean checkout of `cc48e51` with an
+empty build folder, laid the block out again (`runs/macro-check-derate.rst`).
+It ended with `MAKE SIGNOFF FAIL: 8 of 20 steps`:
 
 - **Base (`magdalena_toa`): signed off.** SIGNOFF PASS, every project check
-  passed, and the views were written and checked.
-- **Revision B (`magdalena_toa_revb`): signed off.** SIGNOFF PASS; scan shift
-  through its netlist, four-state reset, targets, clock report, bump sites
-  and the comparison with the base passed, and the views were written and
-  checked.
+  passed, and the views were written and checked. Every base figure in this
+  README is run 30's.
+- **Revision B (`magdalena_toa_revb`): not signed off under these
+  constraints.** Its repair stage repaired setup and hold and routed the
+  change, and then stopped in its design-repair round on the routed result
+  with an OpenROAD error (`RSZ-0074`, a global route that reaches one of a
+  net's pins only), so no revision B layout was built and its sign-off and
+  checks failed as not run. The revision B table below is release 1.2's
+  (run 26), made under the earlier constraints.
 
-Run 26 built the same databases as run 24, the run of release 1.1
-(`fb7a493`), byte for byte: the base's final database has the SHA-256
-`bb5536fd...` and revision B's `decfaa59...`, and every figure of both
-sign-off reports but the bench's simulation time equals run 24's. Release
-1.1 had failed only its comparison step, which `a6ad7db` mended; release 1.0
-(`7d27e4d`, run 20, `runs/release-1.0.rst`) signed off the base only. The
-commits from `fb7a493` to `ebf03d7` change the comparison step of `make
-signoff`, the views' fault case and the documents, and no input of a flow
-stage. The commits after `ebf03d7` add a check to `make views` (each timing
-model's clock-to-output must lie below the slower corner's; it passed on run
-26's views of both revisions), the probe scripts of runs 27 to 29 and the
-documents, and change no input of a flow stage.
+Setup and hold figures of paths that start or end at a macro rest on the
+typical-only view and are estimates; the base's table gives them in a row
+of their own, from `scripts/macro_paths.tcl` on run 30's database. No worst
+path of the base starts or ends at a macro.
 
-## Targets and results, base (run 26)
+Release 1.2 is commit `ebf03d7` (run 26, `runs/release-1.2.rst`): both
+revisions signed off under the constraints before `cc48e51`. The commits
+after `cc48e51` add the macro path report, correct the documents and add the
+refine step check, and change no input of a flow stage. The scripts in
+`scripts/probes/` (runs 27 to 29) were written for the flow and layout of
+`26dc6a3` and run on databases of that commit.
+
+## Targets and results, base (run 30)
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup, func, slow corner | >= 0 at 888.8 ps | +21.4 ps, TNS 0 | met |
-| Setup, func, typical and fast corners | >= 0 | +155.0 ps, +219.4 ps, TNS 0 | met |
-| Setup, shift, slow, typical and fast corners | >= 0 at 10 ns | +422.7 ps, +580.3 ps, +662.9 ps, TNS 0 | met |
-| Hold, func and shift, slow, typical and fast corners | >= 0 | +23.2 ps, +10.8 ps, +4.7 ps in both modes | met |
-| Slew, capacitance, fanout | Liberty and SDC | no pin over; worst slew 0.311 ns of 0.32 ns | met |
-| Clocks: tree, slew, port skew | sign-off limits | passed; skew 70.8 ps at the registers, port skew 20.9 ps, clock slew 32.5 ps | met |
+| Setup, func, slow corner | >= 0 at 888.8 ps | +4.9 ps, TNS 0 | met |
+| Setup, func, typical and fast corners | >= 0 | +137.0 ps, +200.1 ps, TNS 0 | met |
+| Setup, shift, slow, typical and fast corners | >= 0 at 10 ns | +421.6 ps, +579.0 ps, +661.8 ps, TNS 0 | met |
+| Hold, func and shift, slow, typical and fast corners | >= 0 | +24.3 ps, +12.1 ps, +2.2 ps in both modes | met |
+| Paths into and out of the macros, func (estimates: typical-only macro view) | >= 0 | setup into a macro +443.4, +569.6, +639.2 ps and out of one +520.2, +547.1, +558.5 ps; hold into a macro +72.8, +29.7, +5.2 ps and out of one +165.4 ps or more (slow, typical, fast; `scripts/macro_paths.tcl`) | met, estimate |
+| Slew, capacitance, fanout | Liberty and SDC | no pin over; worst slew 0.312 ns of 0.32 ns | met |
+| Clocks: tree, slew, port skew | sign-off limits | passed; skew 73.2 ps at the registers, port skew 24.3 ps, clock slew 34.9 ps | met |
 | Estimate cycles (816 subcarriers, 2 zooms, 6 iterations) | <= 50,000 | 48,783 | met |
 | Starting utilization | 51% at RTL freeze | 52.06% in the outline frozen at 51%, after the report-driven RTL change | met at freeze |
 | Outline, long edges north and south | about 1.7:1, die at most 31,951 um2 | die 231.120 x 138.240 um (1.67, 31,950 um2), core 226.800 x 133.920 um (1.69) | met |
-| Final utilization | recorded | 57.65% | |
+| Final utilization | recorded | 57.70% | |
 | South-west keep-out | 24 x 24 um | no cell and no signal wire in it | met |
 | Pin edges, revision B line | chest west, ring north, rpt east, none south | 56 north, 67 west, 66 east, none south; no north pin east of 212.465 um | met |
 | Signals on M1 to M7, power on M8 and M9 | | no signal above M7 | met |
-| SLVT share | <= 35% of cells | 23.0% (18,456 of 80,368 standard cells) | met |
+| SLVT share | <= 35% of cells | 22.4% (18,041 of 80,622 standard cells) | met |
 | Scan | 8 chains, equal within 2% | 7 of 860 and 1 of 854 flip-flops, lockup latch on chain 7, shift simulation passes on the final netlist | met |
 | Clock gating in every unit | every unit | every unit | met |
-| Static IR drop per rail | <= 3%, 2.5 mW per macro, bumps on M9 | VDD 1.45% (10.1 mV), VSS 1.48% (10.4 mV) | met |
-| Power, workload at the typical corner | recorded | 73.4 mW, 56.7 mW of it in the macros (an estimate: the macros have a typical view only) | |
+| Static IR drop per rail | <= 3%, 2.5 mW per macro, bumps on M9 | VDD 1.45% (10.1 mV), VSS 1.49% (10.4 mV) | met |
+| Power, workload at the typical corner | recorded | 73.5 mW, 56.7 mW of it in the macros (an estimate: the macros have a typical view only) | |
 | DRC | no class beyond a stock block's | no marker in a judged rule in the 68 of 336 windows that the deck ran on | met in the windows run |
 | LVS, routing, antennas | clean | LVS and routing pass, no router violation; the kit has no antenna rules | met |
 | Bench, coverage, mutants, gate-level simulation | sign-off bars | 12 of 12 runs; lines 99.6%, branches 98.1%; mutants 27 of 30 and 17 of 20; both netlists from four starts | met |
 | Equivalence, RTL comparison, crossings, structure | sign-off checks | all pass | met |
 | Views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, pins, reports | written and checked (`make views`) | met |
 
-## Targets and results, revision B (run 26)
+## Targets and results, revision B (run 26, release 1.2)
 
+These are release 1.2's figures, made without the macros' check derate;
+revision B has no layout under the constraints of `cc48e51` (see above).
 Revision B keeps every target of the base; the rows below are those in which
 it differs or that are its own. Every other row of the base's table was met
 by revision B too in run 26.
@@ -116,38 +125,46 @@ over its two existing stages. The RTL is frozen again at `59bf112`; its
 
 ## Status
 
-Closed in the release run (run 26), for the base and for revision B: every
+Closed for the base in run 30, under the constraints of `cc48e51`: every
 check of the sign-off command in both modes at all corners, with the routed
-repair stage in the chain to each GDS; the project's checks (scan shift
-through all eight chains of each final netlist, four-state reset, targets,
-clock report, bump sites, revision B readiness on the base, the comparison
-of the two revisions); and the
-hand-off views of both (`make views`, `doc/integration.rst`). The pending
-list is empty.
+repair stage in the chain to the GDS; the project's checks (scan shift
+through all eight chains of the final netlist, four-state reset, targets,
+clock report, bump sites, revision B readiness); and the hand-off views
+(`make views`, `doc/integration.rst`). The pending list is empty: revision
+B's miss is a layout that was not built, for which no pending row can stand.
 
 Open:
 
-- The DRC deck runs on 68 of 336 windows of the base and 62 of 308 of revision B, as the
-  sign-off command samples a die of this size; the other windows were not
-  run.
-- The routed base has one fast-corner hold endpoint slightly negative
-  (-0.5 ps in the repair stage's report of run 26, which is run 16's byte for
-  byte) before the repair stage, which mends it (+4.7 ps at sign-off);
+- Setup and hold of the paths that start or end at a macro are estimates,
+  because the macros have a typical timing view only; the constraints widen
+  the macros' delays and checks by 10% for it. The sign-off command notes
+  the same of every path that touches a macro.
+- Revision B is not signed off under the constraints of `cc48e51`: run 30's
+  repair stage for it stopped with `RSZ-0074` in its design-repair round on
+  the routed result (`runs/macro-check-derate.rst`), so it has no layout.
+  Under those constraints release 1.2's revision B misses hold at a macro
+  input by 0.001 ps (run 31).
+- The DRC deck runs on 68 of 336 windows of the base, as the sign-off
+  command samples a die of this size; the other windows were not run.
+- The setup and hold margins are small: the base's worst setup slack is
+  +4.9 ps at the slow corner and its worst hold slack +2.2 ps at the fast
+  corner. The repair stage works to a 5 ps margin and stopped short of it
+  for hold (`runs/macro-check-derate.rst`).
+- Routed hold before the repair stage is negative at the fast corner
+  (-1.2 ps in the base, at a register input), and the repair stage mends it;
   the aim that routed hold be positive at every corner before that stage is
-  missed there (`runs/closure.rst`). Runs 27 to 29 traced the cause to the
-  global-route estimate of a profile macro address net, whose load it put
-  well above the extracted one, so that the endpoint met the global-route
-  hold margin and lost it in routing; a trial with hold buffers on the macro
-  inputs at global route left routed hold positive before the repair stage
-  (figures in `runs/routed-hold-probe.rst`). The flow does not carry that
-  change, and no release run has been made with it.
-- Revision B's worst setup slack is small (+5.0 ps at the slow corner, against
-  the base's +21.4 ps): the repair stage repairs to a 5 ps margin, and the
-  strip cells' longer wires took the rest (difference note).
+  missed (`runs/closure.rst`). Runs 27 to 29 traced an earlier case to the
+  global-route estimate of a macro address net; a trial with hold buffers on
+  the macro inputs at global route (`runs/routed-hold-probe.rst`) is not in
+  the flow.
 - Six mutants survive the bench; `doc/verification.rst` names them and shows
   why no port can tell them from the design (two by argument only).
 - The power and the drop are estimates: the macros have a typical timing view
   only and their power is the specification's 2.5 mW each.
+- The refine unit's steps keep within 8 units or 1% of the floating-point
+  step at N = 400 and 816 for the input levels that its step check runs, but
+  not at N = 48, nor at N = 400 and 816 at an amplitude of 100 (refine unit
+  chapter, Accuracy).
 
 The block is flat, so flat timing across a hierarchy does not arise.
 
@@ -168,6 +185,7 @@ the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make place` | synthesis, floorplan, power grid, scan and placement, each stage saved as a database |
 | `make signoff` | the whole flow to GDS for the base and then revision B, the full sign-off run and the project's own checks on each, and the views; `SIGNOFF_RECORD=1` also renews `runs/signoff.csv` |
 | `make revb` | revision B, an ECO on the base's final database, to its GDS in `build/magdalena_toa_revb/` |
+| `CHECK_DB=build/magdalena_toa/final.odb MACRO_SPEF=build/magdalena_toa/final.spef openroad -no_init -exit scripts/macro_paths.tcl` | the worst setup and hold slack into and out of the macros in each mode and corner, beside that of all paths (estimates; `doc/signoff.rst`, Paths at the macros) |
 | `make views` | the hand-off views of the finished run and its sign-off output, in `build/views/magdalena_toa/`; `VIEW_DESIGN=magdalena_toa_revb` for revision B |
 
 ## Documents
