@@ -37,8 +37,9 @@ extracted parasitics (``final.spef``), one corner a session. Each cell gives
 the worst slack into a macro input (setup, hold) and out of a macro
 (setup), in ps, in the functional mode. Run 31 is shown with the check
 derate set back to 1.0, the constraints of release 1.2, and with the
-derate. The shift mode gives the same hold figures, and the hold slack out
-of a macro is at least +165.4 ps everywhere.
+derate. The shift mode gives the same hold figures and setup figures
+exactly 9,111.2 ps larger (its 10 ns period against 888.8 ps) in every
+column, and the hold slack out of a macro is at least +165.4 ps everywhere.
 
 =======  ========  ==========================  ==========================  ==========================
 Design   Corner    Run 31, release 1.2 SDC     Run 31, derated checks      Run 30, derated checks
