@@ -192,7 +192,10 @@ resized (the same masters and places in ``5_outline.odb`` and
 ``5_eco.odb``), so the fault lies in the global routes that the stage's
 second incremental session starts from, not in the change. The cause was
 not traced further and the stage is unchanged, so revision B has no layout
-under the derated checks. Run 26's revision B misses hold under
+under the derated checks. The stage's first incremental session, which
+starts from a database read from disk, has worked in every run; the failing
+one is the second in the same process. Running the design-repair round in a
+session of its own, on ``5_eco.odb`` read from disk, is the next trial. Run 26's revision B misses hold under
 them by 0.001 ps (above).
 
 Stage run times
