@@ -134,8 +134,8 @@ call lacked revision B's name. Run 25, ``make signoff`` of the mended
 commit ``a6ad7db`` in a copy of run 24's build folder, passed all 20 steps.
 Release 1.2's run, run 26 (``ebf03d7``, a clean checkout with an empty build
 folder), passed all 20 steps and gave both revisions every figure of run 24
-(``runs/release-1.2.rst``). Release 1.3's run, run 30 (``cc48e51``, a clean
-checkout with an empty build folder), times the macros' setup and hold
+(``runs/release-1.2.rst``). Run 30 (``cc48e51``, a clean checkout with an
+empty build folder, no release), times the macros' setup and hold
 checks with their 10% derate and lays the block out again. It gave the base
 SIGNOFF PASS, and revision B's repair stage stopped with an OpenROAD error,
 so revision B had no layout and its steps failed
@@ -296,6 +296,8 @@ passed on run 8's ``4_cts.odb`` with the power table of run 12. The
 comparison case passed on run 21's revision B against run 16's base, each of
 its six faults failing its own item; the views case passed on run 10's views
 (and, with its eleventh fault, on run 24's views of both revisions),
-and the SPEF case on run 10's database (the routed timing loss record). The
+and the SPEF case on run 10's database (the routed timing loss record) and,
+with the macro path script, on run 30's routed base before its repair stage
+(``5_route.odb``). The
 south pin case (also ``make test_floorplan_check``) passed on run 20's
 ``3_3_place_gp.odb``.

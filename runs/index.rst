@@ -59,6 +59,6 @@ Run    Commit / database           Stage            WNS (ps)  TNS (ns)   Hold   
 29     run 24's 5_1_grt.odb        detailed route   +18.0     0          +0.8      0         0      n/a                  routed-hold-probe
 30     cc48e51, clean checkout     make signoff     +4.9      0          +2.2      0         0      80,622 / 10,401      macro-check-derate
 30 B   cc48e51, the same run       revision B       -31.4     -0.340     +2.7      n/a       n/a    n/a                  macro-check-derate
-31     26dc6a3, clean build        GDS              +21.4     0          +4.7      0         0      80,368 / 10,384      macro-check-derate
+31     26dc6a3, clean build        finish           +21.4     0          +4.7      0         0      80,368 / 10,384      macro-check-derate
 31 B   26dc6a3, the same run       revision B       +5.0      0          +5.0      0         0      80,374 / 10,385      macro-check-derate
 =====  ==========================  ===============  ========  =========  ========  ========  =====  ===================  ======================================

@@ -76,6 +76,19 @@ the report prints it, shows the derated requirement::
 Its worst setup path into a macro at the fast corner ends with
 ``-55.00 1073.39 library setup time``.
 
+The report's first trial, on run 30's ``5_route.odb`` with the repair
+stage's own extraction, failed its annotation test on 420 drivers, all of
+them the tree builder's dummy loads (``clkload*``), which drive no net; it
+now fails only on a driver that has a load. Its second trial printed slack
+scaled by 1e12, since slack comes in ps; it now prints it as given. The
+report refuses parasitics that leave loaded drivers out. The
+unannotated-SPEF case, run on run 30's routed base before its repair stage
+(``5_route.odb``), gave::
+
+    TEST PASS path_classes: PATH CLASSES FAIL: 73253 drivers without parasitics from tests/cases/unannotated_spef/one_net.spef, ...
+    TEST PASS clock_branches: CLOCK BRANCHES FAIL: 73253 drivers without parasitics from tests/cases/unannotated_spef/one_net.spef, ...
+    TEST PASS macro_paths: ANNOTATION FAIL: 1 partly annotated drivers, 80908 unannotated drivers with loads or unknown: ...
+
 The script's worst slack over all paths equalled the sign-off command's for
 setup at the slow corner and for hold at every corner, on both bases. At
 the typical and fast corners, where the worst setup paths start or end at
