@@ -23,7 +23,7 @@ $(REVB_BUILD)/keys/outline.key: $(FLOW_BUILD)/keys/finish.key FORCE
 		--values $(REVB_VALUES)
 
 $(REVB_BUILD)/keys/eco.key: $(REVB_BUILD)/keys/outline.key FORCE
-	@$(KEY) key $@ --after $< --files flow/stages/revb_eco.tcl flow/stages/extract.tcl $(REVB_LIB) $(CONSTRAINTS) \
+	@$(KEY) key $@ --after $< --files flow/stages/revb_eco.tcl flow/stages/revb_design.tcl flow/lib/revb.tcl flow/stages/extract.tcl $(REVB_LIB) $(CONSTRAINTS) \
 		$(RCX_RULES)
 
 $(REVB_BUILD)/keys/finish.key: $(REVB_BUILD)/keys/eco.key FORCE

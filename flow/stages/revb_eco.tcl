@@ -3,6 +3,7 @@ source flow/stages/corners.tcl
 source flow/lib/eco.tcl
 source flow/$::env(DESIGN)/clock.tcl
 source flow/$::env(DESIGN)/route.tcl
+source flow/lib/revb.tcl
 
 load_corners 5_outline
 set_parasitics
@@ -12,21 +13,7 @@ free_shift_enable
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# root and trunk cells of both trees are left to the base
-set frozen_clock 0
-foreach entry [clock_tree_cells $clock_ports] {
-    lassign $entry inst role
-    if {$role eq "trunk"} {
-        $inst setDoNotTouch true
-        incr frozen_clock
-    }
-}
-foreach name $clock_roots {
-    if {[set inst [$block findInst $name]] eq "NULL"} {
-        flow_fail "no clock root buffer $name"
-    }
-    $inst setDoNotTouch true
-}
+set frozen_clock [revb_freeze_clock]
 
 eco_extract 5_outline $build_dir/revb_before.spef
 set before [timing_summary]
@@ -44,21 +31,8 @@ set locked [eco_legalize $snapshot]
 set changed [eco_changed_cells $snapshot]
 
 # instances added since the base, fillers left out on both sides
-set base [odb::dbDatabase_create]
-odb::read_db $base build/$base_design/final.odb
-set base_names [dict create]
-foreach inst [[[$base getChip] getBlock] getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-        dict set base_names [$inst getName] 1
-    }
-}
-odb::dbDatabase_destroy $base
-set added 0
-foreach inst [$block getInsts] {
-    if {![dict exists $base_names [$inst getName]]} {
-        incr added
-    }
-}
+set base_names [revb_base_names]
+set added [revb_added $base_names]
 set allowed [expr {int(floor($added_instance_share * [dict size $base_names]))}]
 set instance_summary "base_instances [dict size $base_names]\nadded_instances $added\nadded_allowed $allowed"
 check_result added_instances [expr {$added <= $allowed}] \
@@ -90,50 +64,53 @@ eco_extract 5_eco $build_dir/revb_after.spef
 # run 21 the two scan-enable leaf nets that it had split broke the slew limit
 # once routed (49 pins at up to 0.47 ns at sign-off). Design repair therefore
 # runs again on the extracted result, and its changes are legalized, routed
-# and extracted, until it changes nothing, in at most three rounds
+# and extracted, until it changes nothing, in at most three rounds. Each round
+# is a session of its own that reads the database from disk: a second
+# incremental global route in this session stopped repair_design with
+# RSZ-0074 ("found route to 1 pins, expected 2") in run 30, on a net whose
+# cells the stage had neither moved nor resized, while the first, on a
+# database read from disk, has never failed
 set design_rounds 0
 set design_moves {}
+set round_file $build_dir/reports/revb_design_round.txt
+set round 0
 while {1} {
-    set round_snapshot [eco_snapshot]
-    global_route -start_incremental
-    utl::teeStringBegin
-    repair_design
-    set design_log [utl::teeStringEnd]
-    set round_changed [eco_changed_cells $round_snapshot]
-    if {[llength $round_changed] == 0} {
-        global_route -end_incremental
-        break
+    incr round
+    file delete $round_file
+    if {[catch {exec env REVB_DESIGN_ROUND=$round \
+            openroad -no_init -threads $::env(NUM_THREADS) -exit flow/stages/revb_design.tcl >@stdout 2>@stderr} message]} {
+        flow_fail "design repair round $round on the routed result: $message"
     }
-    if {$design_rounds >= 3} {
-        flow_fail "design repair still changes [llength $round_changed] cells after $design_rounds rounds on the routed result"
+    if {![file exists $round_file]} {
+        flow_fail "design repair round $round wrote no $round_file"
+    }
+    set handle [open $round_file]
+    set result [read $handle]
+    close $handle
+    foreach key {changed moves rerouted retries violations marks added after} {
+        if {![dict exists $result $key]} {
+            flow_fail "design repair round $round: no $key in $round_file"
+        }
+    }
+    set added [dict get $result added]
+    set after [dict get $result after]
+    if {[dict get $result changed] == 0} {
+        break
     }
     incr design_rounds
-    lappend design_moves {*}[regexp -all -inline -line {^\[INFO RSZ-00(?:34|35|38|39|51)\].*$} $design_log]
-    eco_legalize $round_snapshot
-    set round_changed [eco_changed_cells $round_snapshot]
-    lassign [eco_route [eco_nets_of $round_changed] $build_dir/reports/revb_eco_drc.rpt] \
-        round_rerouted round_retries violations round_marks
-    incr rerouted $round_rerouted
-    incr retries $round_retries
-    incr rounds $round_marks
-    global_connect
-    save_stage 5_eco
-    eco_extract 5_eco $build_dir/revb_after.spef
+    lappend design_moves {*}[dict get $result moves]
+    incr rerouted [dict get $result rerouted]
+    incr retries [dict get $result retries]
+    incr rounds [dict get $result marks]
+    set violations [dict get $result violations]
     if {$violations != 0} {
         break
-    }
-}
-set added 0
-foreach inst [$block getInsts] {
-    if {![dict exists $base_names [$inst getName]]} {
-        incr added
     }
 }
 set instance_summary "base_instances [dict size $base_names]\nadded_instances $added\nadded_allowed $allowed"
 check_result added_instances_final [expr {$added <= $allowed}] \
     "$added added to the base's [dict size $base_names] instances without fillers, at most $allowed"
 
-set after [timing_summary]
 puts $after
 set moves [regexp -all -inline -line {^\[INFO RSZ-00(?:32|38|45|51)\].*$} $repair_log]
 write_report revb_eco.txt "cells changed [llength $changed], locked during legalization $locked\n\
