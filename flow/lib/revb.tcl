@@ -67,8 +67,8 @@ proc revb_slew_violators {} {
 # splits by its own wire estimate, and on revision B's rerouted result it
 # leaves such pins as they are: in run 30's repair stage it found one slew
 # violation and changed nothing, while the extracted result had 16 pins over
-# the 320 ps limit on two nets, a tie-low net that the strip move had
-# stretched across the core (371 ps) and a scan-enable leaf net (334 ps).
+# the 320 ps limit on two nets that the outline stage had routed again, a
+# tie-low net across the core (371 ps) and a scan-enable leaf net (334 ps).
 # The loads over the limit move to a new cell at their centre: a tie cell of
 # the driver's master where the driver is a tie cell, else a buffer on the net.
 # Returns the moves made, one line each, and the nets whose wires the moves
