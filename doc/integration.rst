@@ -411,16 +411,19 @@ timed as 55 ps.
 Run 10 missed the hold check from ``scan_in[3]`` by 17.6 ps at the slow
 corner. The flow now repairs every data input against a hold budget 30 ps
 tighter than the sign-off's. In run 30 the base's hold slack is positive in
-both modes at every corner (+2.2 ps at worst, at the fast corner), so the
-top need not make up anything beyond the budgets above.
+both modes at every corner (+2.2 ps at worst, at the fast corner), and in
+run 33 revision B's (+3.3 ps at worst, at the fast corner), so the top need
+not make up anything beyond the budgets above.
 
 Paths that start or end at a macro rest on the macro's typical-only view,
 so their slack is an estimate. In run 30 the base's worst slack into a macro
 input is +443.4 ps for setup at the slow corner and +5.2 ps for hold at the
 fast corner, and out of a macro +520.2 ps for setup and +165.4 ps for hold,
-against +4.9 ps and +2.2 ps over all paths (``scripts/macro_paths.tcl``,
-``runs/macro-check-derate.rst``). No worst path of the block starts or ends
-at a macro.
+against +4.9 ps and +2.2 ps over all paths. In run 33 revision B's are
++443.7 ps and +5.2 ps into a macro and +520.7 ps and +165.8 ps out of one,
+against +5.4 ps and +3.3 ps over all paths (``scripts/macro_paths.tcl``,
+``runs/macro-check-derate.rst``). No worst path of either revision starts
+or ends at a macro.
 
 
 Revisions
@@ -437,20 +440,21 @@ they differ in:
 - the supply pins: revision B has one VDD and one VSS M9 strap fewer at the
   east end; the bump feed points are the same;
 - timing inside the block: revision B's worst setup slack at the slow corner
-  is +5.0 ps against the base's +21.4 ps, and its hold slack is within 2 ps of
-  the base's at every corner (run 24, without the macro check derate); the
-  clock latencies differ by under 1 ps;
+  is +5.4 ps against the base's +4.9 ps, and its hold slack is within 1.4 ps
+  of the base's at every corner (runs 33 and 30); the clock latencies
+  differed by under 1 ps in run 24, and run 33's port skew is 28.8 ps
+  against the base's 24.3 ps;
 - the views, in ``build/views/magdalena_toa_revb/``, named
   ``magdalena_toa_revb.*``.
 
 Under the constraints of ``cc48e51``, which derate the macros' checks, the
-base is signed off (run 30) and revision B is not: in run 30 its repair
-stage stopped with an OpenROAD error (``RSZ-0074``) before it finished, so
-it has no layout, and release 1.2's revision B misses hold at a macro input
-by 0.001 ps under them (run 31). Both revisions are signed off in release
-1.2 (run 26), under the constraints before ``cc48e51``, in which every step
-of ``make signoff`` passed, the comparison of the two revisions among them.
-Release 1.1 (run 24) gave both the same verdicts and figures, but its
+base is signed off in run 30 and revision B in run 33, which built it on run
+30's base with the repair stage of ``09a8fe4``; run 30's own revision B
+stopped in that stage with an OpenROAD error (``RSZ-0074``). Release 1.2's
+revision B misses hold at a macro input by 0.001 ps under those constraints
+(run 31). Both revisions are signed off in release 1.2 (run 26), under the
+constraints before ``cc48e51``, in which every step of ``make signoff``
+passed, the comparison of the two revisions among them. Release 1.1 (run 24) gave both the same verdicts and figures, but its
 comparison step stopped without a verdict, for a fault of how ``make
 signoff`` called it (the revision B difference note, Status). Release 1.0
 (run 20) signed off the base only.

@@ -153,8 +153,23 @@ were routed with, and only the nets routed again in this stage (12 in run
 21) get the technology's default rule. A buffer that design repair adds has
 no parasitics until it is routed, so the stage then repairs design rules
 again on the extracted routed result, legalizes, routes and extracts what
-that changed, and repeats until design repair changes nothing, in at most
-three rounds (one in run 22). The outline stage also runs design repair on
+that changed, and repeats until a round changes nothing, in at most three
+rounds (one in run 22). Each round is an OpenROAD session of its own
+(``flow/stages/revb_design.tcl``) that reads the stage's database and
+extraction from disk. Run in the repair session itself, as its second
+incremental global route, the round stopped with ``RSZ-0074`` ("found route
+to 1 pins, expected 2") in run 30, on a net whose cells the stage had
+neither moved nor resized; the same round on the same database in a
+session of its own ran to its end. ``repair_design`` judges the loads that
+it splits by its own wire estimate, and on run 30's database it reported
+one slew violation and changed nothing, while the extraction had 16 pins
+over the 320 ps limit on two nets that the outline stage had routed
+again: a tie-low net across the core (371 ps at five east output buffers;
+155 ps in the base) and a scan-enable leaf net (334 ps; 234 ps in the
+base). Each round therefore also moves the loads
+that are over the limit on the extraction to a new cell at their centre: a
+tie cell of the driver's master where a tie cell drives the net, else a
+``BUFx16f`` buffer on the net. The outline stage also runs design repair on
 the placement's estimate before the routing, with the test enables free as
 in the base's placement; it found nothing in run 22. It counts
 the instances that the base's database does not hold, filler cells left out,
@@ -222,16 +237,19 @@ Status
 ------
 
 Under the constraints of ``cc48e51``, which time the macros' setup and hold
-checks with their 10% derate, revision B is not signed off. In run 30
-(``make signoff`` of ``cc48e51`` on a clean checkout, with the base laid out
-again) the outline stage passed, and the repair stage repaired setup from
--31.4 ps and hold, routed the change and then stopped in its design-repair
-round with an OpenROAD error (``RSZ-0074``, a global route that reaches one
-of a net's pins only) on a net that the stage had not changed
-(``runs/macro-check-derate.rst``). Revision B therefore has no layout under
-those constraints, and release 1.2's revision B misses hold at a macro input
-by 0.001 ps under them (run 31). The rest of this section and the table
-below are release 1.2's, made before the derate.
+checks with their 10% derate, revision B is signed off in run 33: ``make
+revb`` of ``09a8fe4`` on run 30's base, in run 30's build folder, then the
+sign-off command (SIGNOFF PASS) and the project's checks on revision B,
+which all passed (``runs/macro-check-derate.rst``). Its worst setup slack is
++5.4 ps at the slow corner and its worst hold slack +3.3 ps at the fast
+corner. In run 30 (``make signoff`` of ``cc48e51`` on a clean checkout, with
+the base laid out again) the outline stage passed, and the repair stage
+repaired setup from -31.4 ps and hold, routed the change and then stopped in
+its design-repair round with an OpenROAD error (``RSZ-0074``) on a net that
+the stage had not changed. ``09a8fe4`` runs that round in a session of its
+own and repairs the slew that ``repair_design`` left (above). Release 1.2's
+revision B misses hold at a macro input by 0.001 ps under the derate (run
+31). The rest of this section is the story of the earlier constraints.
 
 Revision B is signed off in release 1.2: run 26, ``SIGNOFF_RECORD=1 make
 signoff`` of ``ebf03d7`` on a clean checkout with an empty build folder,
@@ -309,71 +327,73 @@ holds those fixes, and every stage gave run 22's reports
 (``runs/release-1.1.rst``).
 
 The figures in which revision B differs from the base, printed by
-``scripts/revision_figures.py`` from run 24, which made both revisions.
-Setup TNS is the sum of the negative slacks over the endpoints of the
-sign-off run's timing table; the clock report's skew is the spread of the
-arrivals at the registers from the root::
+``scripts/revision_figures.py`` from run 30 (base) and run 33 (revision B on
+run 30's base), under the constraints of ``cc48e51``. Setup TNS is the sum
+of the negative slacks over the endpoints of the sign-off run's timing
+table; the clock report's skew is the spread of the arrivals at the
+registers from the root::
 
   ====================================================  ====================  ================================  ============
   Figure                                                Base                  Revision B                        Change
   ====================================================  ====================  ================================  ============
   sign-off verdict                                      PASS                  PASS
-  setup WNS, func, SS                                   21.4 ps               5.0 ps                            -16.5 ps
+  setup WNS, func, SS                                   4.9 ps                5.4 ps                            +0.5 ps
   setup TNS, func, SS                                   0.0 ps                0.0 ps                            +0.0 ps
-  setup WNS, func, TT                                   155.0 ps              182.1 ps                          +27.1 ps
+  setup WNS, func, TT                                   137.0 ps              140.3 ps                          +3.2 ps
   setup TNS, func, TT                                   0.0 ps                0.0 ps                            +0.0 ps
-  setup WNS, func, FF                                   219.4 ps              240.6 ps                          +21.2 ps
+  setup WNS, func, FF                                   200.1 ps              201.7 ps                          +1.6 ps
   setup TNS, func, FF                                   0.0 ps                0.0 ps                            +0.0 ps
-  setup WNS, shift, SS                                  422.7 ps              421.3 ps                          -1.5 ps
+  setup WNS, shift, SS                                  421.6 ps              420.9 ps                          -0.7 ps
   setup TNS, shift, SS                                  0.0 ps                0.0 ps                            +0.0 ps
-  setup WNS, shift, TT                                  580.3 ps              580.3 ps                          +0.0 ps
+  setup WNS, shift, TT                                  579.0 ps              579.3 ps                          +0.4 ps
   setup TNS, shift, TT                                  0.0 ps                0.0 ps                            +0.0 ps
-  setup WNS, shift, FF                                  662.9 ps              662.8 ps                          -0.1 ps
+  setup WNS, shift, FF                                  661.8 ps              661.9 ps                          +0.1 ps
   setup TNS, shift, FF                                  0.0 ps                0.0 ps                            +0.0 ps
-  hold WNS, func, SS                                    23.2 ps               22.9 ps                           -0.3 ps
-  hold WNS, func, TT                                    10.8 ps               12.8 ps                           +2.0 ps
-  hold WNS, func, FF                                    4.7 ps                5.0 ps                            +0.3 ps
-  hold WNS, shift, SS                                   23.2 ps               22.9 ps                           -0.3 ps
-  hold WNS, shift, TT                                   10.8 ps               12.8 ps                           +2.0 ps
-  hold WNS, shift, FF                                   4.7 ps                5.0 ps                            +0.3 ps
+  hold WNS, func, SS                                    24.3 ps               22.9 ps                           -1.4 ps
+  hold WNS, func, TT                                    12.1 ps               13.0 ps                           +0.9 ps
+  hold WNS, func, FF                                    2.2 ps                3.3 ps                            +1.0 ps
+  hold WNS, shift, SS                                   24.3 ps               22.9 ps                           -1.4 ps
+  hold WNS, shift, TT                                   12.1 ps               13.0 ps                           +0.9 ps
+  hold WNS, shift, FF                                   2.2 ps                3.3 ps                            +1.0 ps
   static drop, VDD                                      1.45% (10.1 mV)       1.45% (10.1 mV)                   +0.00 points
-  static drop, VSS                                      1.48% (10.4 mV)       1.49% (10.4 mV)                   +0.01 points
+  static drop, VSS                                      1.49% (10.4 mV)       1.49% (10.4 mV)                   +0.00 points
   die                                                   231.120 x 138.240 um  219.024 x 138.240 um
   die area                                              31,950 um2            30,278 um2                        -1,672 um2
   core                                                  226.800 x 133.920 um  214.704 x 133.920 um
   aspect ratio, die                                     1.672                 1.584                             -0.088
   aspect ratio, core                                    1.694                 1.603                             -0.090
   utilization at the start                              52.06%                55.00%                            +2.94 points
-  utilization at the end                                57.65%                60.89%                            +3.24 points
-  placed standard cells                                 80,368                80,374                            +6
-  standard-cell area                                    10,383.6 um2          10,384.8 um2                      +1.2 um2
-  instances added to the base's                                               6 of at most 2517 (3% of 83,918)
-  wire length                                           385,723 um            406,679 um                        +20,956 um
-  vias                                                  752,425               774,198                           +21,773
-  power, workload, typical corner                       73.44 mW              73.50 mW                          +0.06 mW
-  leakage power                                         1.551 mW              1.551 mW                          +0.000 mW
-  clock skew at the registers (sign-off)                70.8 ps               70.5 ps                           -0.2 ps
-  port skew (sign-off)                                  20.9 ps               21.0 ps                           +0.1 ps
-  clock slew (sign-off)                                 32.5 ps               39.5 ps                           +6.9 ps
-  mean clock latency, core_clk, SS                      376.2 ps              376.4 ps                          +0.3 ps
-  mean clock latency, reg_clk, SS                       246.7 ps              246.7 ps                          +0.1 ps
-  mean clock latency, core_clk, TT                      284.3 ps              284.3 ps                          -0.0 ps
-  mean clock latency, reg_clk, TT                       184.5 ps              184.5 ps                          +0.1 ps
-  mean clock latency, core_clk, FF                      232.1 ps              232.0 ps                          -0.2 ps
-  mean clock latency, reg_clk, FF                       149.6 ps              149.6 ps                          +0.1 ps
-  skew at the registers, core_clk, fast (clock report)  60.0 ps               59.7 ps                           -0.3 ps
-  skew at the registers, reg_clk, fast (clock report)   19.9 ps               19.9 ps                           +0.0 ps
-  skew at the registers, core_clk, slow (clock report)  72.3 ps               72.0 ps                           -0.3 ps
-  skew at the registers, reg_clk, slow (clock report)   24.8 ps               24.3 ps                           -0.5 ps
+  utilization at the end                                57.70%                60.95%                            +3.24 points
+  placed standard cells                                 80,622                80,628                            +6
+  standard-cell area                                    10,400.9 um2          10,401.6 um2                      +0.7 um2
+  instances added to the base's                                               6 of at most 2525 (3% of 84,172)
+  wire length                                           387,735 um            408,680 um                        +20,946 um
+  vias                                                  755,569               778,227                           +22,658
+  power, workload, typical corner                       73.50 mW              73.56 mW                          +0.06 mW
+  leakage power                                         1.545 mW              1.545 mW                          +0.000 mW
+  clock skew at the registers (sign-off)                73.2 ps               71.6 ps                           -1.6 ps
+  port skew (sign-off)                                  24.3 ps               28.8 ps                           +4.5 ps
+  clock slew (sign-off)                                 34.9 ps               40.1 ps                           +5.3 ps
+  mean clock latency, core_clk, SS                      372.7 ps              372.9 ps                          +0.2 ps
+  mean clock latency, reg_clk, SS                       247.1 ps              247.6 ps                          +0.5 ps
+  mean clock latency, core_clk, TT                      281.3 ps              281.3 ps                          -0.0 ps
+  mean clock latency, reg_clk, TT                       184.9 ps              185.3 ps                          +0.4 ps
+  mean clock latency, core_clk, FF                      229.4 ps              229.3 ps                          -0.2 ps
+  mean clock latency, reg_clk, FF                       149.9 ps              150.3 ps                          +0.4 ps
+  skew at the registers, core_clk, fast (clock report)  61.3 ps               59.6 ps                           -1.7 ps
+  skew at the registers, reg_clk, fast (clock report)   20.6 ps               19.8 ps                           -0.8 ps
+  skew at the registers, core_clk, slow (clock report)  74.8 ps               73.1 ps                           -1.7 ps
+  skew at the registers, reg_clk, slow (clock report)   25.8 ps               25.0 ps                           -0.8 ps
   ====================================================  ====================  ================================  ============
 
-Both verdicts in the table are run 24's. Revision B's worst setup slack
-(+5.0 ps at the slow corner) is 16.5 ps below
-the base's: the moved strip cells put 27.1 ps more on the refine unit's
-paths, which the repair stage took back by threshold swaps to the 5 ps
-margin. Wire length rose by 5.4% with the full reroute of the narrower core.
-The drop is the base's within 0.01 points, since the grid west of the edge
-and the bumps are unchanged. Six instances were added: three slew buffers on
-scan-enable leaf nets and three hold buffers. Run 21's figures differ from
-run 22's only in those (five instances, 406,664 um of wire), and run 24's
-equal run 22's.
+Revision B's worst setup slack (+5.4 ps at the slow corner) is 0.5 ps above
+the base's. The full reroute of the narrower core left it at -31.4 ps on
+the repair stage's extraction, at 46 endpoints, and the stage took that
+back by 14 resizings (11 of them threshold swaps) to its 5 ps
+margin. Wire length rose by 5.4% with that reroute. The drop is the base's
+within 0.01 points, since the grid west of the edge and the bumps are
+unchanged. Six instances were added: four buffers of the repair stage's
+hold repair (named ``hold*``; its log reports three hold buffers), and the
+tie cell and slew buffer of its design-repair round. In release 1.2 (run
+26, before the derate) revision B's figures were those of run 24, with
+setup +5.0 ps and hold +5.0 ps at worst.

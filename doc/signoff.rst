@@ -139,7 +139,11 @@ empty build folder, no release), times the macros' setup and hold
 checks with their 10% derate and lays the block out again. It gave the base
 SIGNOFF PASS, and revision B's repair stage stopped with an OpenROAD error,
 so revision B had no layout and its steps failed
-(``runs/macro-check-derate.rst``).
+(``runs/macro-check-derate.rst``). Run 33, ``make revb`` of ``09a8fe4`` on
+run 30's base in run 30's build folder, whose repair stage runs its
+design-repair rounds in sessions of their own and repairs slew on the
+extraction, gave revision B SIGNOFF PASS, and its project checks and views
+passed.
 
 Project checks
 --------------

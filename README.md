@@ -16,41 +16,44 @@ edge.
 
 The picture is the routed base of run 30: the five macro columns, the pins
 on the west, north and east edges and the keep-out at the south-west corner.
-`runs/routed_revb.png` is revision B of run 26.
+`runs/routed_revb.png` is revision B of run 33.
 
-## State at `cc48e51` (run 30)
+## State at `09a8fe4` (runs 30 and 33)
 
 The constraints of `cc48e51` time the macros' setup and hold checks with
 the 10% derate that their typical-only view takes (55 ps for the view's
 50 ps), as their delays already were. Under them, run 26's layout (release
 1.2, rebuilt byte for byte in run 31) misses hold at a macro input at the
-fast corner: by 0.2 ps in the base and by 0.001 ps in revision B. Run 30,
-`SIGNOFF_RECORD=1 make signoff` on a clean checkout of `cc48e51` with an
-empty build folder, laid the block out again (`runs/macro-check-derate.rst`).
-It ended with `MAKE SIGNOFF FAIL: 8 of 20 steps`:
+fast corner: by 0.2 ps in the base and by 0.001 ps in revision B. The block
+was laid out again (`runs/macro-check-derate.rst`):
 
-- **Base (`magdalena_toa`): signed off.** SIGNOFF PASS, every project check
-  passed, and the views were written and checked. Every base figure in this
-  README is run 30's.
-- **Revision B (`magdalena_toa_revb`): not signed off under these
-  constraints.** Its repair stage repaired setup and hold and routed the
-  change, and then stopped in its design-repair round on the routed result
-  with an OpenROAD error (`RSZ-0074`, a global route that reaches one of a
-  net's pins only), so no revision B layout was built and its sign-off and
-  checks failed as not run. The revision B table below is release 1.2's
-  (run 26), made under the earlier constraints.
+- **Base (`magdalena_toa`): signed off in run 30**, `SIGNOFF_RECORD=1 make
+  signoff` on a clean checkout of `cc48e51` with an empty build folder:
+  SIGNOFF PASS, every project check passed, and the views were written and
+  checked. Every base figure in this README is run 30's. `09a8fe4` changes
+  no input of a base stage.
+- **Revision B (`magdalena_toa_revb`): signed off in run 33**, `make revb`
+  of `09a8fe4` on run 30's base in run 30's build folder, then the sign-off
+  command and the project's checks on revision B: SIGNOFF PASS. Run 30's
+  own revision B stopped in its repair stage (`RSZ-0074`); `09a8fe4` runs
+  each design-repair round of that stage in a session of its own and
+  repairs on the extraction the slew that `repair_design` left (16 pins on
+  two nets). The revision B table below is run 33's.
+
+No run has yet built both revisions from one clean checkout under these
+constraints, so there is no release under them: release 1.2 (`ebf03d7`,
+run 26, `runs/release-1.2.rst`) signed off both revisions under the
+constraints before `cc48e51`.
 
 Setup and hold figures of paths that start or end at a macro rest on the
-typical-only view and are estimates; the base's table gives them in a row
-of their own, from `scripts/macro_paths.tcl` on run 30's database. No worst
-path of the base starts or ends at a macro.
+typical-only view and are estimates; each table gives them in a row of
+their own, from `scripts/macro_paths.tcl` on the run's database. No worst
+path of either revision starts or ends at a macro.
 
-Release 1.2 is commit `ebf03d7` (run 26, `runs/release-1.2.rst`): both
-revisions signed off under the constraints before `cc48e51`. The commits
-after `cc48e51` add the macro path report, correct the documents and add the
-refine step check, and change no input of a flow stage. The scripts in
-`scripts/probes/` (runs 27 to 29) were written for the flow and layout of
-`26dc6a3` and run on databases of that commit.
+The commits after `09a8fe4` change documents and run records, and one
+comment in `flow/lib/revb.tcl`, which renews the key of revision B's repair
+stage without changing a command of it. The scripts in `scripts/probes/` (runs 27 to 29) were written for the flow
+and layout of `26dc6a3` and run on databases of that commit.
 
 ## Targets and results, base (run 30)
 
@@ -81,37 +84,37 @@ refine step check, and change no input of a flow stage. The scripts in
 | Equivalence, RTL comparison, crossings, structure | sign-off checks | all pass | met |
 | Views | GDS, LEF, Liberty per corner, netlists, SPEF, SDC, pins, reports | written and checked (`make views`) | met |
 
-## Targets and results, revision B (run 26, release 1.2)
+## Targets and results, revision B (run 33)
 
-These are release 1.2's figures, made without the macros' check derate;
-revision B has no layout under the constraints of `cc48e51` (see above).
 Revision B keeps every target of the base; the rows below are those in which
-it differs or that are its own. Every other row of the base's table was met
-by revision B too in run 26.
+it differs or that are its own. The base's rows for the macros, clock gating,
+signal layers, keep-out, pin edges and the checks of the bench, equivalence
+and structure were met by revision B too in run 33.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup, func, slow corner | >= 0 at 888.8 ps | +5.0 ps, TNS 0 | met |
-| Setup, func, typical and fast corners | >= 0 | +182.1 ps, +240.6 ps, TNS 0 | met |
-| Setup, shift, slow, typical and fast corners | >= 0 at 10 ns | +421.3 ps, +580.3 ps, +662.8 ps, TNS 0 | met |
-| Hold, func and shift, slow, typical and fast corners | >= 0 | +22.9 ps, +12.8 ps, +5.0 ps in both modes | met |
-| Slew, capacitance, fanout | Liberty and SDC | no pin over; worst slew 0.315 ns of 0.32 ns | met |
-| Clocks: tree, slew, port skew | sign-off limits | passed; skew 70.5 ps at the registers, port skew 21.0 ps, clock slew 39.5 ps | met |
+| Setup, func, slow corner | >= 0 at 888.8 ps | +5.4 ps, TNS 0 | met |
+| Setup, func, typical and fast corners | >= 0 | +140.3 ps, +201.7 ps, TNS 0 | met |
+| Setup, shift, slow, typical and fast corners | >= 0 at 10 ns | +420.9 ps, +579.3 ps, +661.9 ps, TNS 0 | met |
+| Hold, func and shift, slow, typical and fast corners | >= 0 | +22.9 ps, +13.0 ps, +3.3 ps in both modes | met |
+| Paths into and out of the macros, func (estimates: typical-only macro view) | >= 0 | setup into a macro +443.7, +568.6, +638.5 ps and out of one +520.7, +546.7, +558.4 ps; hold into a macro +73.3, +29.9, +5.2 ps and out of one +165.8 ps or more (slow, typical, fast; `scripts/macro_paths.tcl`) | met, estimate |
+| Slew, capacitance, fanout | Liberty and SDC | no pin over; worst slew 0.318 ns of 0.32 ns | met |
+| Clocks: tree, slew, port skew | sign-off limits | passed; skew 71.6 ps at the registers, port skew 28.8 ps, clock slew 40.1 ps | met |
 | Starting utilization | 55% of the frozen netlist's area | 55.00% | met |
 | Outline | east edge moved west, height and other edges the base's; die at most 30,278 um2 | die 219.024 x 138.240 um (1.58, 30,278 um2), core 214.704 x 133.920 um (1.60); the height is frozen with the macros and the west and north pins, so the aspect falls (difference note) | met |
-| Final utilization | recorded | 60.89% | |
+| Final utilization | recorded | 60.95% | |
 | Macros, clock root, west and north pins | frozen | unchanged: the sign-off command's frozen check and the comparison with the base passed | met |
 | East pins | on the new edge, in the base's order and y | 66 pins moved by -12.096 um to the edge at x = 218.928 um, in order (frozen check's pin order; comparison as above) | met |
 | Logic | the frozen netlist | equivalence with the base's synthesized netlist passes | met |
-| Strip cells | placed west of the edge | 5,637 cells, largest move 87.2 um, legal; every signal net routed again without a router violation | met |
-| Added instances | at most 3% of the base's 83,918 (2,517) | 6 of the allowed 2,517 | met |
-| SLVT share | <= 35% of cells | 23.0% (18,479 of 80,374 standard cells) | met |
+| Strip cells | placed west of the edge | 5,634 cells moved, legal; every signal net routed again without a router violation | met |
+| Added instances | at most 3% of the base's instances without fillers | 6: the sign-off goal allows 2,517 (3% of run 16's 83,918), the comparison 2,525 (3% of run 30's 84,172) | met |
+| SLVT share | <= 35% of cells | 22.4% (18,051 of 80,628 standard cells) | met |
 | Scan | the base's chains | shift simulation through all eight chains passes on revision B's netlist | met |
 | Static IR drop per rail | <= 3% | VDD 1.45% (10.1 mV), VSS 1.49% (10.4 mV) | met |
-| Power, workload at the typical corner | recorded | 73.5 mW, 56.7 mW of it in the macros (an estimate, as for the base) | |
+| Power, workload at the typical corner | recorded | 73.6 mW, 56.7 mW of it in the macros (an estimate, as for the base) | |
 | DRC | no class beyond a stock block's | no marker in a judged rule in the 62 of 308 windows that the deck ran on | met in the windows run |
 | LVS, routing, antennas | clean | LVS and routing pass, no router violation | met |
-| Views | as for the base, named `magdalena_toa_revb.*` with the cell `magdalena_toa` | written and checked | met |
+| Views | as for the base, named `magdalena_toa_revb.*` with the cell `magdalena_toa` | written and checked (`make views VIEW_DESIGN=magdalena_toa_revb` on run 33's sign-off output) | met |
 
 ## RTL freeze
 
@@ -125,31 +128,34 @@ over its two existing stages. The RTL is frozen again at `59bf112`; its
 
 ## Status
 
-Closed for the base in run 30, under the constraints of `cc48e51`: every
-check of the sign-off command in both modes at all corners, with the routed
-repair stage in the chain to the GDS; the project's checks (scan shift
-through all eight chains of the final netlist, four-state reset, targets,
-clock report, bump sites, revision B readiness); and the hand-off views
-(`make views`, `doc/integration.rst`). The pending list is empty: revision
-B's miss is a layout that was not built, for which no pending row can stand.
+Closed for the base in run 30 and for revision B in run 33, under the
+constraints of `cc48e51`: every check of the sign-off command in both modes
+at all corners, with the routed repair stage in the chain to the GDS; the
+project's checks (scan shift through all eight chains of the final
+netlist, four-state reset, targets, clock report, bump sites, revision B
+readiness for the base, the comparison with the base for revision B); and
+the hand-off views (`make views`, `doc/integration.rst`). The pending list
+is empty.
 
 Open:
 
+- No run has built and signed off both revisions from one clean checkout
+  under the constraints of `cc48e51`: run 30 built the base and run 33
+  built revision B on run 30's base with `09a8fe4`, whose only change is in
+  revision B's repair stage.
 - Setup and hold of the paths that start or end at a macro are estimates,
   because the macros have a typical timing view only; the constraints widen
   the macros' delays and checks by 10% for it. The sign-off command notes
   the same of every path that touches a macro.
-- Revision B is not signed off under the constraints of `cc48e51`: run 30's
-  repair stage for it stopped with `RSZ-0074` in its design-repair round on
-  the routed result (`runs/macro-check-derate.rst`), so it has no layout.
-  Under those constraints release 1.2's revision B misses hold at a macro
-  input by 0.001 ps (run 31).
-- The DRC deck runs on 68 of 336 windows of the base, as the sign-off
-  command samples a die of this size; the other windows were not run.
-- The setup and hold margins are small: the base's worst setup slack is
-  +4.9 ps at the slow corner and its worst hold slack +2.2 ps at the fast
-  corner. The repair stage works to a 5 ps margin and stopped short of it
-  for hold (`runs/macro-check-derate.rst`).
+- The DRC deck runs on 68 of 336 windows of the base and on 62 of 308 of
+  revision B, as the sign-off command samples a die of this size; the other
+  windows were not run.
+- The setup and hold margins are small: the worst setup slack is +4.9 ps
+  (base) and +5.4 ps (revision B) at the slow corner, and the worst hold
+  slack +2.2 ps and +3.3 ps at the fast corner. The repair stages work to a
+  5 ps margin and stopped short of it for hold (`runs/macro-check-derate.rst`).
+- Revision B's worst slew is 0.318 ns against the 0.32 ns limit, at a
+  register input of `u_sc1` that the base has at 0.312 ns.
 - Routed hold before the repair stage is negative at the fast corner
   (-1.2 ps in the base, at a register input), and the repair stage mends it;
   the aim that routed hold be positive at every corner before that stage is
