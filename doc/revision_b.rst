@@ -163,12 +163,12 @@ neither moved nor resized; the same round on the same database in a
 session of its own ran to its end. ``repair_design`` judges the loads that
 it splits by its own wire estimate, and on run 30's database it reported
 one slew violation and changed nothing, while the extraction had 16 pins
-over the 320 ps limit on two nets that the outline stage had routed
-again: a tie-low net across the core (371 ps at five east output buffers;
-155 ps in the base) and a scan-enable leaf net (334 ps; 234 ps in the
-base). Each round therefore also moves the loads
-that are over the limit on the extraction to a new cell at their centre: a
-tie cell of the driver's master where a tie cell drives the net, else a
+over the 320 ps limit on two nets that the outline stage had routed again: a
+tie-low net across the core (371 ps at five buffers on the east edge; 155 ps
+in the base) and a scan-enable leaf net (334 ps; 234 ps in the base). Each
+round therefore also moves the loads that are over the limit on the
+extraction to a new cell at their centre: a tie cell of the driver's master
+where a tie cell drives the net, else a
 ``BUFx16f`` buffer on the net. The outline stage also runs design repair on
 the placement's estimate before the routing, with the test enables free as
 in the base's placement; it found nothing in run 22. It counts

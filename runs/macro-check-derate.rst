@@ -231,9 +231,9 @@ database and parasitics)::
     ...
     load_slew5596/A                       320.0000  324.4527   -4.4527 (VIOLATED)
 
-The first five are east output buffers on ``_068386_``, a tie-low net whose
-``TIELOx1`` sits at (45, 27) um and whose loads the strip move put at
-x = 216 um (from 228 um). The other eleven are on ``net5592``, a
+The first five are ``BUFx2`` inputs at the east edge on ``_068386_``, a
+tie-low net whose ``TIELOx1`` sits at (45, 27) um beside its two other
+loads; the strip move put those five buffers at x = 216 um (from 228 um). The other eleven are on ``net5592``, a
 scan-enable leaf net of 61 loads whose BUFx24 driver gives 58 ps at its
 output and up to 334 ps at loads up to 20 um east of it; the strip move
 left that driver and those loads in place. Both nets were routed again in
@@ -241,8 +241,8 @@ the outline stage, with every other signal net. On run 30's base, timed
 with its flow extraction (``final.spef``), the same nets had 28.4 fF of
 wire and 155 ps at ``_132503_/A`` (revision B: 40.6 fF, 371 ps), and
 12.5 fF and 234 ps at ``load_slew5595/A`` (revision B: 9.6 fF, 332 ps).
-``repair_design`` weighs the split of a net by its
-own wire estimate, on which these nets pass.
+``repair_design`` weighs the split of a net by its own wire estimate, on
+which these nets pass.
 
 ``09a8fe4`` changes the stage: each design-repair round is a session of its
 own (``flow/stages/revb_design.tcl``), started by the stage, that reads
@@ -256,8 +256,9 @@ net, else a ``BUFx16f_ASAP7_75t_R`` buffer on the net. On the same database
     buffer revb_slew_buf_2 (BUFx16f_ASAP7_75t_R) takes 11 loads of net5592
 
 (``insert_buffer`` appends a number to the buffer's name: it is
-``revb_slew_buf_213896`` in the database), routed four nets without a router violation, and the second round found
-nothing to change, with no pin over the limit on the new extraction.
+``revb_slew_buf_213896`` in the database), routed four nets without a
+router violation, and the second round found nothing to change, with no
+pin over the limit on the new extraction.
 
 Run 33
 ------
@@ -269,7 +270,7 @@ the project's checks for revision B. The base's stage keys and revision
 B's outline key were unchanged, so only the repair stage and what follows
 it ran again; the outline is run 30's. The repair stage's report::
 
-    cells changed 4, ...
+    cells changed 7, ...
     [INFO RSZ-0051] Resized 14 instances: 3 up, 0 up match, 0 down, 11 VT
     [INFO RSZ-0032] Inserted 3 hold buffers.
      design repair rounds on the routed result 1
@@ -309,7 +310,7 @@ four-state reset check does not read a layout, and passed in run 30.
 
 Setup at the typical and fast corners below is the worst of the register
 and output paths in the sign-off command's timing table, as for the base;
-the worst setup paths there end at an output port.
+the worst functional setup paths at those corners end at an output port.
 
 =========================  ============  ============  ==========  ============
 Mode, corner               Run 26 setup  Run 33 setup  Setup TNS   Run 33 hold
