@@ -14,10 +14,9 @@ views are written into ``build/views/magdalena_toa/`` and
 
 The base's figures below are those of run 30, ``make signoff`` on a clean
 checkout of ``cc48e51`` with an empty build folder, and of its views.
-Revision B's are those of run 24, the run of release 1.1, which run 26
-(release 1.2) repeated byte for byte (``runs/release-1.2.rst``). They were
-made before the macros' setup and hold checks were derated, and revision B
-has no layout under the derated checks (Revisions). The
+Revision B's are those of run 33, ``make revb`` of ``09a8fe4`` on run 30's
+base, and of its views; both runs time the macros' setup and hold checks
+with their derate. The
 tables of ports, clock latency, supply pins and bump feed points were printed
 by ``scripts/integration_tables.py`` from each revision's views::
 
@@ -150,29 +149,29 @@ fast    reg_clk   ring       35     160, 163, 168 ps        8 ps
 fast    reg_clk   registers  529    151, 161, 172 ps        21 ps
 ======  ========  =========  =====  ======================  =====
 
-Revision B, run 24:
+Revision B, run 33:
 
 ======  ===============  ==============
 Corner  core_clk, model  reg_clk, model
 ======  ===============  ==============
-SS      323 to 409 ps    214 to 250 ps
-TT      242 to 314 ps    161 to 189 ps
+SS      323 to 410 ps    215 to 251 ps
+TT      242 to 315 ps    162 to 190 ps
 FF      197 to 262 ps    131 to 156 ps
 ======  ===============  ==============
 
 ======  ========  =========  =====  ======================  =====
 Corner  Clock     Sinks      Count  Arrival min, mean, max  Skew
 ======  ========  =========  =====  ======================  =====
-slow    core_clk  stream     128    398, 416, 430 ps        31 ps
-slow    core_clk  registers  6363   374, 406, 446 ps        72 ps
-slow    core_clk  macros     10     414, 434, 445 ps        31 ps
+slow    core_clk  stream     128    396, 411, 434 ps        39 ps
+slow    core_clk  registers  6363   374, 402, 447 ps        73 ps
+slow    core_clk  macros     10     414, 432, 444 ps        31 ps
 slow    reg_clk   ring       35     263, 266, 271 ps        8 ps
-slow    reg_clk   registers  529    254, 268, 279 ps        24 ps
-fast    core_clk  stream     128    239, 256, 269 ps        30 ps
-fast    core_clk  registers  6363   223, 249, 283 ps        60 ps
-fast    core_clk  macros     10     254, 271, 283 ps        28 ps
+slow    reg_clk   registers  529    255, 268, 280 ps        25 ps
+fast    core_clk  stream     128    237, 252, 270 ps        33 ps
+fast    core_clk  registers  6363   223, 246, 283 ps        60 ps
+fast    core_clk  macros     10     254, 271, 278 ps        24 ps
 fast    reg_clk   ring       35     159, 162, 167 ps        8 ps
-fast    reg_clk   registers  529    151, 161, 171 ps        20 ps
+fast    reg_clk   registers  529    152, 162, 171 ps        20 ps
 ======  ========  =========  =====  ======================  =====
 
 Both resets are active low, asserted asynchronously and released through
@@ -214,7 +213,7 @@ VDD  M9     2 um   22 from x = 9.16 to 219.16, pitch 10 um  y = 2.151 to 136.089
 VSS  M9     2 um   23 from x = 4.16 to 224.16, pitch 10 um  y = 2.151 to 136.089
 ===  =====  =====  =======================================  ====================
 
-Revision B, run 24:
+Revision B, run 33:
 
 ===  =====  =====  =======================================  ====================
 Net  Layer  Width  Strap centres                            Extent
@@ -250,9 +249,9 @@ VSS  x = 214.16  y = 3.12 to 17.12; y = 81.12 to 97.12
 ===  ==========  ========================================
 
 ======================================  ===================================  ===================================
-Figure                                  Base, run 30                         Revision B, run 24
+Figure                                  Base, run 30                         Revision B, run 33
 ======================================  ===================================  ===================================
-power, workload at the typical corner   73.5 mW, of which 56.7 mW in macros  73.5 mW
+power, workload at the typical corner   73.5 mW, of which 56.7 mW in macros  73.6 mW, of which 56.7 mW in macros
 static drop at 0.7 V, VDD               1.45% (10.1 mV), limit 3%            1.45% (10.1 mV)
 static drop at 0.7 V, VSS               1.49% (10.4 mV), limit 3%            1.49% (10.4 mV)
 ======================================  ===================================  ===================================
@@ -297,7 +296,7 @@ File                                   Made by
 
 The netlists leave out the physical-only cells (fillers, decaps, taps), as
 the flow's own final netlist does. The netlist without supply pins equals
-that netlist in run 30 for the base and in run 24 for revision B.
+that netlist in run 30 for the base and in run 33 for revision B.
 
 The abstract holds every signal pin, the supply pins on the M9 straps, and an
 obstruction over the whole outline on each layer that the layout uses, M1 to
@@ -329,14 +328,14 @@ cover shift mode. Shift timing at the top uses the netlist, the parasitics
 and ``sdc/magdalena_toa.shift.sdc``. The sign-off SDCs name the block's own
 register pins as references of the port delays, so they serve only in a
 session that holds the block's netlist. The kit's extraction rules have one
-process corner, so the three parasitics files of run 24 are the same
-extraction. The models' cell area (17,273 um2 for the base in run 30, 17,257 um2 for
-revision B in run 24) is the sum of the
+process corner, so the three parasitics files of a run are the same
+extraction. The models' cell area (17,273 um2 for the base in run 30, 17,274 um2 for
+revision B in run 33) is the sum of the
 cells' Liberty areas and not the outline.
 
 ``make views`` checks what it wrote before it moves the folder into place.
 The pin table, the abstract, both netlists and each model must name the same
-signal pins (189 in runs 24 and 30). The abstract must hold ``VDD`` and ``VSS`` and no
+signal pins (189 in runs 24, 30 and 33). The abstract must hold ``VDD`` and ``VSS`` and no
 signal pin above M7. Each model must hold setup, hold, clock-to-output and
 clock latency arcs, and the models' SDC must hold no ``set_driving_cell``.
 The corners are named from slow to fast, and each model's clock-to-output
@@ -441,9 +440,9 @@ they differ in:
   east end; the bump feed points are the same;
 - timing inside the block: revision B's worst setup slack at the slow corner
   is +5.4 ps against the base's +4.9 ps, and its hold slack is within 1.4 ps
-  of the base's at every corner (runs 33 and 30); the clock latencies
-  differed by under 1 ps in run 24, and run 33's port skew is 28.8 ps
-  against the base's 24.3 ps;
+  of the base's at every corner (runs 33 and 30); the mean clock latencies
+  differ by under 1 ps, and revision B's port skew is 28.8 ps against the
+  base's 24.3 ps;
 - the views, in ``build/views/magdalena_toa_revb/``, named
   ``magdalena_toa_revb.*``.
 
