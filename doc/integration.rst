@@ -448,7 +448,9 @@ they differ in:
 
 Under the constraints of ``cc48e51``, which derate the macros' checks, the
 base is signed off in run 30 and revision B in run 33, which built it on run
-30's base with the repair stage of ``09a8fe4``; run 30's own revision B
+30's base with the repair stage of ``09a8fe4``, and both in release 1.3
+(run 32, ``09a8fe4``, ``runs/release-1.3.rst``), which built the same
+databases from a clean checkout; run 30's own revision B
 stopped in that stage with an OpenROAD error (``RSZ-0074``). Release 1.2's
 revision B misses hold at a macro input by 0.001 ps under those constraints
 (run 31). Both revisions are signed off in release 1.2 (run 26), under the

@@ -237,7 +237,11 @@ Status
 ------
 
 Under the constraints of ``cc48e51``, which time the macros' setup and hold
-checks with their 10% derate, revision B is signed off in run 33: ``make
+checks with their 10% derate, revision B is signed off in release 1.3:
+run 32, ``SIGNOFF_RECORD=1 make signoff`` of ``09a8fe4`` on a clean
+checkout with an empty build folder, passed all 20 steps, the comparison
+with the base among them, and built run 33's database of revision B byte
+for byte (``runs/release-1.3.rst``). Run 33 was ``make
 revb`` of ``09a8fe4`` on run 30's base, in run 30's build folder, then the
 sign-off command (SIGNOFF PASS) and the project's checks on revision B,
 which all passed (``runs/macro-check-derate.rst``). Its worst setup slack is

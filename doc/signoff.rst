@@ -143,7 +143,10 @@ so revision B had no layout and its steps failed
 run 30's base in run 30's build folder, whose repair stage runs its
 design-repair rounds in sessions of their own and repairs slew on the
 extraction, gave revision B SIGNOFF PASS, and its project checks and views
-passed.
+passed. Release 1.3's run, run 32 (``09a8fe4``, a clean checkout with an
+empty build folder), passed all 20 steps, and its databases of both
+revisions are those of runs 30 and 33 byte for byte
+(``runs/release-1.3.rst``).
 
 Project checks
 --------------

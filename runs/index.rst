@@ -22,7 +22,9 @@ stage's figures before the repair, since the stage stopped. Run 31 rebuilt
 run 26's databases of both revisions byte for byte, for the figures before
 the macro check derate, and ran no sign-off, so its rows repeat run 26's
 figures. Run 33 built revision B alone, on run 30's base in run 30's build
-folder, and ran the sign-off command and the project's checks on it.
+folder, and ran the sign-off command and the project's checks on it. Run
+32, the run of release 1.3, has a row for each revision; its databases are
+those of runs 30 and 33.
 
 =====  ==========================  ===============  ========  =========  ========  ========  =====  ===================  ======================================
 Run    Commit / database           Stage            WNS (ps)  TNS (ns)   Hold      Overflow  DRC    Area (cells, um2)    Record
@@ -62,5 +64,7 @@ Run    Commit / database           Stage            WNS (ps)  TNS (ns)   Hold   
 30 B   cc48e51, the same run       revision B       -31.4     -0.340     +2.7      n/a       n/a    n/a                  macro-check-derate
 31     26dc6a3, clean build        finish           +21.4     0          +4.7      0         0      80,368 / 10,384      macro-check-derate
 31 B   26dc6a3, the same run       revision B       +5.0      0          +5.0      0         0      80,374 / 10,385      macro-check-derate
+32     09a8fe4, clean checkout     make signoff     +4.9      0          +2.2      0         0      80,622 / 10,401      release-1.3
+32 B   09a8fe4, the same run       revision B       +5.4      0          +3.3      0         0      80,628 / 10,402      release-1.3
 33 B   09a8fe4, run 30's build     revision B       +5.4      0          +3.3      0         0      80,628 / 10,402      macro-check-derate
 =====  ==========================  ===============  ========  =========  ========  ========  =====  ===================  ======================================

@@ -14,16 +14,16 @@ magdalena_toa,synth_cells,71027
 magdalena_toa,timed_endpoints,29256
 magdalena_toa,wire_length_um,387735
 magdalena_toa_revb,bench_estimate_cycles,48783
-magdalena_toa_revb,cell_area_um2,10384.8
+magdalena_toa_revb,cell_area_um2,10401.6
 magdalena_toa_revb,core_area_um2,28753.2
 magdalena_toa_revb,die_area_um2,30277.9
 magdalena_toa_revb,excepted_endpoints,866
 magdalena_toa_revb,exceptions,14
-magdalena_toa_revb,hold_slack_ns,0.004999
+magdalena_toa_revb,hold_slack_ns,0.00329
 magdalena_toa_revb,max_delays_ns,0.8888
 magdalena_toa_revb,period_ns,0.8888
-magdalena_toa_revb,power_mw,73.5024
-magdalena_toa_revb,setup_slack_ns,0.004968
+magdalena_toa_revb,power_mw,73.5576
+magdalena_toa_revb,setup_slack_ns,0.00542
 magdalena_toa_revb,synth_cells,71027
 magdalena_toa_revb,timed_endpoints,29256
-magdalena_toa_revb,wire_length_um,406679
+magdalena_toa_revb,wire_length_um,408680

@@ -18,14 +18,20 @@ The picture is the routed base of run 30: the five macro columns, the pins
 on the west, north and east edges and the keep-out at the south-west corner.
 `runs/routed_revb.png` is revision B of run 33.
 
-## State at `09a8fe4` (runs 30 and 33)
+## State at `09a8fe4`: release 1.3 (run 32)
 
 The constraints of `cc48e51` time the macros' setup and hold checks with
 the 10% derate that their typical-only view takes (55 ps for the view's
 50 ps), as their delays already were. Under them, run 26's layout (release
 1.2, rebuilt byte for byte in run 31) misses hold at a macro input at the
 fast corner: by 0.2 ps in the base and by 0.001 ps in revision B. The block
-was laid out again (`runs/macro-check-derate.rst`):
+was laid out again (`runs/macro-check-derate.rst`).
+
+Release 1.3 is commit `09a8fe4`: run 32, `SIGNOFF_RECORD=1 make signoff` on
+a clean checkout with an empty build folder, passed all 20 steps and signed
+off both revisions (`runs/release-1.3.rst`). Its databases of the base and
+of revision B are those of runs 30 and 33 byte for byte, so the figures
+below, which name those runs, are run 32's too:
 
 - **Base (`magdalena_toa`): signed off in run 30**, `SIGNOFF_RECORD=1 make
   signoff` on a clean checkout of `cc48e51` with an empty build folder:
@@ -40,10 +46,8 @@ was laid out again (`runs/macro-check-derate.rst`):
   repairs on the extraction the slew that `repair_design` left (16 pins on
   two nets). The revision B table below is run 33's.
 
-No run has yet built both revisions from one clean checkout under these
-constraints, so there is no release under them: release 1.2 (`ebf03d7`,
-run 26, `runs/release-1.2.rst`) signed off both revisions under the
-constraints before `cc48e51`.
+Release 1.2 (`ebf03d7`, run 26, `runs/release-1.2.rst`) signed off both
+revisions under the constraints before `cc48e51`.
 
 Setup and hold figures of paths that start or end at a macro rest on the
 typical-only view and are estimates; each table gives them in a row of
@@ -128,8 +132,8 @@ over its two existing stages. The RTL is frozen again at `59bf112`; its
 
 ## Status
 
-Closed for the base in run 30 and for revision B in run 33, under the
-constraints of `cc48e51`: every check of the sign-off command in both modes
+Closed for both revisions in release 1.3 (run 32, `09a8fe4`), under the
+constraints of `cc48e51`, as in runs 30 (base) and 33 (revision B): every check of the sign-off command in both modes
 at all corners, with the routed repair stage in the chain to the GDS; the
 project's checks (scan shift through all eight chains of the final
 netlist, four-state reset, targets, clock report, bump sites, revision B
@@ -139,10 +143,6 @@ is empty.
 
 Open:
 
-- No run has built and signed off both revisions from one clean checkout
-  under the constraints of `cc48e51`: run 30 built the base and run 33
-  built revision B on run 30's base with `09a8fe4`, whose only change is in
-  revision B's repair stage.
 - Setup and hold of the paths that start or end at a macro are estimates,
   because the macros have a typical timing view only; the constraints widen
   the macros' delays and checks by 10% for it. The sign-off command notes
