@@ -18,7 +18,9 @@ All 20 steps passed, the comparison of the two revisions among them.
 
 Beside it ran run 33 (``runs/macro-check-derate.rst``) at a lower priority
 in run 30's build folder, and two dry runs of ``.ci/run`` on fresh clones
-(``09a8fe4`` and ``22beaa5``), which wrote only into folders of their own.
+with an empty HOME (``09a8fe4``: 5 passed in 27 min; ``22beaa5``: 5 passed
+in 28 min), which wrote only into folders of their own. A third dry run, on
+``68d6ac6`` after run 32 had ended, passed 5 of 5 in 23 min.
 
 The databases of runs 30 and 33
 -------------------------------

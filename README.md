@@ -156,6 +156,12 @@ Open:
   5 ps margin and stopped short of it for hold (`runs/macro-check-derate.rst`).
 - Revision B's worst slew is 0.318 ns against the 0.32 ns limit, at a
   register input of `u_sc1` that the base has at 0.312 ns.
+- Revision B's slew repair on the extraction (`flow/lib/revb.tcl`) has no
+  case of its own: its stop on a slew report line that it cannot read has
+  not been seen to fail, and it was tried only on run 30's database (two
+  nets, `runs/macro-check-derate.rst`). Its two procedures are each called
+  once; they stay in the shared file, since moving them would change a
+  stage input of release 1.3.
 - Routed hold before the repair stage is negative at the fast corner
   (-1.2 ps in the base, at a register input), and the repair stage mends it;
   the aim that routed hold be positive at every corner before that stage is
