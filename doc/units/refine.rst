@@ -200,9 +200,9 @@ tapered periodogram. The step check, run as
 12000 and starts 1/64 and 0.5 bin off. At *N* = 400 and 816 every step of
 every run lies within 8 units or 1 % of the floating-point step taken on the
 same 12-bit phases, so the errors above come from the noise and from the phase
-resolution, not from the unit's arithmetic. At *N* = 48 the steps lie within
-32.7 units or 1 % of it (-106 against -73.3 at the worst). The bound is not
-kept at every input level. With ``--amplitudes 100`` the check misses at
+resolution, not from the unit's arithmetic. At *N* = 48 no such bound holds
+(-106 against -73.3 in this check). The bound is not kept at every input
+level. With ``--amplitudes 100`` the check misses at
 *N* = 400 and 816 too, by up to 28.1 and 8.7 units (-1084 against -1055.9 at
 the worst).
 
