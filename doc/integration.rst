@@ -440,9 +440,12 @@ they differ in:
   east end; the bump feed points are the same;
 - timing inside the block: revision B's worst setup slack at the slow corner
   is +5.4 ps against the base's +4.9 ps, and its hold slack is within 1.4 ps
-  of the base's at every corner (runs 33 and 30); the mean clock latencies
-  differ by under 1 ps, and revision B's port skew is 28.8 ps against the
-  base's 24.3 ps;
+  of the base's at every corner (runs 33 and 30); the sign-off command's
+  mean clock latency of each clock differs by under 1 ps at every corner
+  (Revision B chapter, Comparison with the base), while in the clock report above
+  the stream registers' mean arrival is 4 ps later (411 against 407 ps) and
+  the macros' 2 ps earlier (432 against 434 ps) at the slow corner; revision
+  B's port skew is 28.8 ps against the base's 24.3 ps;
 - the views, in ``build/views/magdalena_toa_revb/``, named
   ``magdalena_toa_revb.*``.
 

@@ -246,89 +246,16 @@ revb`` of ``09a8fe4`` on run 30's base, in run 30's build folder, then the
 sign-off command (SIGNOFF PASS) and the project's checks on revision B,
 which all passed (``runs/macro-check-derate.rst``). Its worst setup slack is
 +5.4 ps at the slow corner and its worst hold slack +3.3 ps at the fast
-corner. In run 30 (``make signoff`` of ``cc48e51`` on a clean checkout, with
-the base laid out again) the outline stage passed, and the repair stage
-repaired setup from -31.4 ps and hold, routed the change and then stopped in
-its design-repair round with an OpenROAD error (``RSZ-0074``) on a net that
-the stage had not changed. ``09a8fe4`` runs that round in a session of its
-own and repairs the slew that ``repair_design`` left (above). Release 1.2's
-revision B misses hold at a macro input by 0.001 ps under the derate (run
-31). The rest of this section is the story of the earlier constraints.
-
-Revision B is signed off in release 1.2: run 26, ``SIGNOFF_RECORD=1 make
-signoff`` of ``ebf03d7`` on a clean checkout with an empty build folder,
-passed all 20 steps, the comparison with the base among them, and built
-run 24's databases of both revisions byte for byte
-(``runs/release-1.2.rst``). Release 1.1's run (run 24,
-``SIGNOFF_RECORD=1 make signoff`` of ``fb7a493`` on a clean checkout with an
-empty build folder) built the base and then revision B on the base's final
-database, and gave revision B SIGNOFF PASS, every project check but the
-comparison with the base, and its views (``runs/release-1.1.rst``). The
-comparison stopped without a verdict because ``make signoff`` ran it with
-the base's flow settings; with the fix (``a6ad7db``) it passed on run 24's
-databases, and run 25, ``make signoff`` of that commit in a copy of run 24's
-build folder, passed every step. Release 1.0 (run 20, ``7d27e4d``) had no
-revision B layout: its repair stage, which repeated run 19's, was stopped by
-hand before it ended (``runs/release-1.0.rst``). Runs 19, 21 and 22
-(``runs/revision-b.rst``), on run 16's base, which equals run 20's figure
-for figure, found the causes and took revision B through its GDS; the
+corner. Release 1.2 (run 26, ``ebf03d7``, ``runs/release-1.2.rst``) signed
+off revision B under the constraints before ``cc48e51``; under the derate its
+revision B misses hold at a macro input by 0.001 ps (run 31). The run
+records (``runs/index.rst``) give the earlier runs, among them run 30, whose
+revision B stopped in the repair stage with an OpenROAD error
+(``RSZ-0074``) that the design-repair sessions of ``09a8fe4`` cure. The
 pending list holds no revision B row.
 
-Run 21 (``make revb`` of ``83a062c`` on run 16's base, whose every figure
-equals run 20's) is the first revision B to reach its GDS. The sign-off
-command's verdict was::
-
-    SIGNOFF FAIL magdalena_toa_revb (not signed off): 27 passed; failed: frozen, electrical, record; not applicable: antenna, rebuilt, levels, faults
-    fail listed: 2 frozen.except names that match no change: VDD, VSS
-    fail slew/func/SS: 49 pins over; worst u_report/formed$_SDFF_PP0_/SE 0.467 ns (at most 0.32), ...
-    error run: runs/signoff.csv has no row for magdalena_toa_revb: run once with --record, and commit it
-
-- ``frozen``: the supply pins kept their shapes, so their exception matched
-  nothing; the table now excepts only the east pins (``1f73058``).
-- ``electrical``: 49 scan-enable pins of ``u_report``, ``u_zoom`` and
-  ``u_refine`` cells in the strip channel reached 0.47 ns against 0.32 ns, in
-  every mode and corner. The repair stage found the two leaf nets over the
-  limit on the extracted outline database and split each with a buffer, but a
-  new net has no parasitics until it is routed, and once routed the two new
-  nets (58 and 57 loads, 21 and 35 fF of wire) were still over. The repair
-  stage now repairs design rules again on the extracted routed result until
-  design repair changes nothing (``c4284ec``); ``1f73058`` also runs design
-  repair in the outline stage before the routing, which found nothing to
-  repair on the placement's estimate (run 22).
-- ``record``: run 21 ran the sign-off command without ``--record``, and
-  ``runs/signoff.csv`` had no revision B row yet; a recorded run writes it.
-
-The project's checks on run 21: scan shift through all eight chains of
-revision B's netlist, the clock report, the bump sites (equal to the
-committed points), and the comparison with the base passed. The targets
-check failed on its floorplan part, which still held revision B's core to the
-base's frozen outline and its aspect to 1.56 (core 1.603); revision B's setup
-now holds its core to the 55% outline and the aspect of die and core to 1.59
-within 0.03 (``1f73058``). The views stopped because the layout and model
-sessions named revision B's files after the base; they are now named by the
-revision (``b27a6a8``), and run 21's views then passed their check.
-
-Run 22 (``make revb`` with the fixes of ``1f73058`` and ``c4284ec``, on the
-same base) took revision B through its GDS again. The sign-off command
-passed every check but three, and those three failed only on rows of the
-pending list that nothing failed under any more (the slew and frozen rows
-of run 21) and on the record, which held no revision B figures::
-
-    fail pending/slew/*: nothing fails under the pending row magdalena_toa_revb:electrical:slew/*: remove the row
-    fail pending/listed: nothing fails under the pending row magdalena_toa_revb:frozen:listed: remove the row
-    fail listed: 12 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2, die_area_um2, excepted_endpoints, exceptions and 7 more
-
-The scan shift through all eight chains, the targets check (22 of 22), the
-clock report, the bump sites, the comparison with the base (6 of 6) and the
-views passed. Run 23 then ran the sign-off command with ``--record`` on run
-22's layout and the emptied pending list (``d2371bd``), which wrote revision
-B's figures to ``runs/signoff.csv``::
-
-    SIGNOFF PASS magdalena_toa_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-Run 24 then built revision B from a clean checkout of ``fb7a493``, which
-holds those fixes, and every stage gave run 22's reports
-(``runs/release-1.1.rst``).
+The run records of revision B (``runs/revision-b.rst`` and the release
+records) give the runs that took it to its first sign-off.
 
 The figures in which revision B differs from the base, printed by
 ``scripts/revision_figures.py`` from run 30 (base) and run 33 (revision B on
@@ -398,6 +325,4 @@ margin. Wire length rose by 5.4% with that reroute. The drop is the base's
 within 0.01 points, since the grid west of the edge and the bumps are
 unchanged. Six instances were added: four buffers of the repair stage's
 hold repair (named ``hold*``; its log reports three hold buffers), and the
-tie cell and slew buffer of its design-repair round. In release 1.2 (run
-26, before the derate) revision B's figures were those of run 24, with
-setup +5.0 ps and hold +5.0 ps at worst.
+tie cell and slew buffer of its design-repair round.

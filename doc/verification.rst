@@ -298,8 +298,8 @@ Mutant  Change                        Why it survived                     Why no
                                       ``TABLE_READY``.
 ======  ============================  ==================================  ==================================  ====================
 
-The survivor runs are made by ``tests/cases/survivors/run.py``. It applies
-each mutant by hand to a copy of the RTL, giving the instance its own copy of
+The survivor runs are made by ``tests/cases/survivors/run.py``. It writes
+each mutant into a copy of the RTL, giving the instance its own copy of
 the module where the check names one instance. It then builds the testbench
 around a wrapper that holds the copy and the unchanged RTL, lets the copy
 drive the testbench, and compares every output port of the two at each falling

@@ -213,7 +213,7 @@ worked in every run; the failing one was the second in the same process.
 Revision B's repair stage changed
 ---------------------------------
 
-The design-repair round was run by hand in a session of its own on run
+The design-repair round was run outside the flow, in a session of its own, on run
 30's ``5_eco.odb`` and ``revb_after.spef`` as the stage had left them, on
 four threads. It ran to its end without ``RSZ-0074``, but it too reported
 one slew violation and changed nothing::

@@ -7,7 +7,7 @@ from the RTL to its GDS, ran the sign-off command and the project's checks on
 it and wrote its views, then built revision B on the base's final database
 and ran the same on it. The base was complete, views included, after 2 h 34
 min (04:18 to 06:52); revision B's outline stage then took 57 minutes, and its
-repair stage was stopped by hand after 30 minutes (see below). The run ended
+repair stage was stopped after 30 minutes, before it ended (see below). The run ended
 at 08:30 with::
 
     MAKE SIGNOFF FAIL: 8 of 20 steps

@@ -17,16 +17,16 @@ What was run
 - Run 27: the global-route stage of ``ebf03d7`` on run 24's ``4_cts.odb``,
   with the hold repair printing each iteration and the worst endpoints
   reported at the end, on four threads in a folder of its own. Runs 27 and
-  28 used a copy of the stage edited by hand;
+  28 used an edited copy of the stage;
   ``scripts/probes/make_grt_hold_trial.py`` was written after them to make
-  the same script from the stage, and its output has the same commands (the hand copy also
+  the same script from the stage, and its output has the same commands (the edited copy also
   wrote a second database and read an environment variable that was never
   set). Run 27's global route,
   repairs and summaries equal run 24's stage log to the digit (setup -38.2 ps
   before repair and -0.4 ps after it at the slow corner, hold +6.4 ps at the
   fast corner after it, 257 setup buffers and the same endpoint names).
 - Run 28: the same with ``TRIAL_HOLD_MARGIN=20`` in place of the stage's
-  10 ps. It was stopped by hand after 1,590 hold iterations (below).
+  10 ps. It was stopped after 1,590 hold iterations (below).
 
 The worst routed endpoint
 -------------------------

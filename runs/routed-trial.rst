@@ -19,7 +19,7 @@ Detailed routing converged in six iterations and 48 minutes, with a peak of
     [INFO DRT-0199]   Number of violations = 0.
     [INFO DRT-0267] cpu time = 05:54:51, elapsed time = 00:47:44, memory = 3237.89 (MB), peak = 16879.66 (MB)
 
-The finish stage and the GDS stream then ran by hand on that database, and
+The finish stage and the GDS stream then ran outside make on that database, and
 the sign-off command ran its layout and timing groups on it
 (``--only placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,``
 ``parasitics,slack,clocks,electrical,sdc,constrained,exceptions``). Routing,

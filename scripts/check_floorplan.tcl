@@ -295,19 +295,6 @@ proc scan_sinks {net} {
     }
     return $sinks
 }
-proc source_net {bterm} {
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal]} {
-                    return [$output getNet]
-                }
-            }
-        }
-    }
-    return $net
-}
 
 set lengths {}
 set misses {}

@@ -54,9 +54,11 @@ typical-only view and are estimates; each table gives them in a row of
 their own, from `scripts/macro_paths.tcl` on the run's database. No worst
 path of either revision starts or ends at a macro.
 
-The commits after `09a8fe4` change documents and run records, and one
+The commits after `09a8fe4` change documents and run records, one
 comment in `flow/lib/revb.tcl`, which renews the key of revision B's repair
-stage without changing a command of it. The scripts in `scripts/probes/` (runs 27 to 29) were written for the flow
+stage without changing a command of it, and the floorplan check
+(`scripts/check_floorplan.tcl`), which loses a procedure that nothing
+called; no stage of the flow reads that check. The scripts in `scripts/probes/` (runs 27 to 29) were written for the flow
 and layout of `26dc6a3` and run on databases of that commit.
 
 ## Targets and results, base (run 30)
@@ -159,9 +161,18 @@ Open:
 - Revision B's slew repair on the extraction (`flow/lib/revb.tcl`) has no
   case of its own: its stop on a slew report line that it cannot read has
   not been seen to fail, and it was tried only on run 30's database (two
-  nets, `runs/macro-check-derate.rst`). Its two procedures are each called
-  once; they stay in the shared file, since moving them would change a
-  stage input of release 1.3.
+  nets, `runs/macro-check-derate.rst`).
+- Not every flow script is a plain sequence of tool commands: the clock
+  tree, scan, repair and revision B stages hold loops and procedures of
+  their own (the chapters Clock tree, routing and finishing and Revision B
+  describe what the clock tree, repair and revision B stages do).
+  `sink_arrivals` in `flow/stages/corners.tcl` is called nowhere, and 15
+  procedures of the flow are each called once (in `flow/lib/checks.tcl`,
+  `eco.tcl`, `revb.tcl` and `scan.tcl`, and in `flow/stages/corners.tcl`,
+  `cts.tcl` and `global_route.tcl`), as are five in the project's check
+  scripts. The flow's stay as they are: changing those files renews the key
+  of every stage that reads them, and the build of `main` would then no
+  longer be release 1.3's without a new release run.
 - Routed hold before the repair stage is negative at the fast corner
   (-1.2 ps in the base, at a register input), and the repair stage mends it;
   the aim that routed hold be positive at every corner before that stage is
