@@ -449,16 +449,10 @@ they differ in:
 - the views, in ``build/views/magdalena_toa_revb/``, named
   ``magdalena_toa_revb.*``.
 
-Under the constraints of ``cc48e51``, which derate the macros' checks, the
-base is signed off in run 30 and revision B in run 33, which built it on run
-30's base with the repair stage of ``09a8fe4``, and both in release 1.3
-(run 32, ``09a8fe4``, ``runs/release-1.3.rst``), which built the same
-databases from a clean checkout; run 30's own revision B
-stopped in that stage with an OpenROAD error (``RSZ-0074``). Release 1.2's
-revision B misses hold at a macro input by 0.001 ps under those constraints
-(run 31). Both revisions are signed off in release 1.2 (run 26), under the
-constraints before ``cc48e51``, in which every step of ``make signoff``
-passed, the comparison of the two revisions among them. Release 1.1 (run 24) gave both the same verdicts and figures, but its
-comparison step stopped without a verdict, for a fault of how ``make
-signoff`` called it (the revision B difference note, Status). Release 1.0
-(run 20) signed off the base only.
+Under the constraints of ``cc48e51``, which derate the macros' checks,
+both revisions are signed off in release 1.3 (run 32, ``09a8fe4``,
+``runs/release-1.3.rst``), whose databases are those of run 30 (base) and
+run 33 (revision B). Release 1.2 (run 26, ``ebf03d7``) signed off both under
+the constraints before ``cc48e51``; under the derate its revision B misses
+hold at a macro input by 0.001 ps (run 31). The run index
+(``runs/index.rst``) gives the earlier releases.

@@ -105,48 +105,14 @@ The configuration adds to the locked limits what the implementation needs.
 ``runs/signoff.csv``, against which the ``record`` check of later runs
 compares.
 
-=====================  ==================  ========================================  ========================================
-Figure                 Limit               Run 8 (``92331ea``)                       Run 10 (``0f8752f``)
-=====================  ==================  ========================================  ========================================
-verdict                SIGNOFF PASS        SIGNOFF FAIL: ir, drc, slack, electrical  SIGNOFF FAIL: drc (two stale pending
-                                                                                     rows); ir, slack, electrical open
-setup slack            >= 0                -16.4 ps (func, slow corner)              -25.7 ps (func, slow corner)
-hold slack             >= 0                -10.8 ps (slow), -1.0 ps (fast)           -17.6 ps (slow), -5.0 ps (fast)
-static IR drop         <= 3% per rail      VDD 4.57%, VSS 1.96%                      VDD 5.31%, VSS 2.89%
-router violations      0                   0                                         0
-DRC                    stock block         306 markers in M6.W.2 and V7.M7.EN.1      none in a judged rule
-=====================  ==================  ========================================  ========================================
-
-Each miss of those runs stood in ``signoff/pending`` with its figure, so
-that a run of the same design gave SIGNOFF OPEN. Their record is
-``runs/first-full-pass.rst``. Run 18 (``5dd4b76``, with run 16's stages) gave
-SIGNOFF PASS with an empty pending list: setup +21.4 ps and hold +4.7 ps at
-worst, static drop VDD 1.45% and VSS 1.48%, no router violation and no DRC
-marker in a judged rule in the windows that the deck ran on. Its record is
-``runs/closure.rst``. The release run, run 20 (``7d27e4d``, a clean checkout
-with an empty build folder), gave the base the same verdict and every figure
-again (``runs/release-1.0.rst``). Revision B's sign-off configuration is
-``signoff/magdalena_toa_revb.toml``; the difference note gives its verdicts.
-Release 1.1's run, run 24 (``fb7a493``, a clean checkout with an empty build
-folder), gave SIGNOFF PASS to both revisions (``runs/release-1.1.rst``);
-its ``make signoff`` failed one step, the comparison of the revisions, whose
-call lacked revision B's name. Run 25, ``make signoff`` of the mended
-commit ``a6ad7db`` in a copy of run 24's build folder, passed all 20 steps.
-Release 1.2's run, run 26 (``ebf03d7``, a clean checkout with an empty build
-folder), passed all 20 steps and gave both revisions every figure of run 24
-(``runs/release-1.2.rst``). Run 30 (``cc48e51``, a clean checkout with an
-empty build folder, no release), times the macros' setup and hold
-checks with their 10% derate and lays the block out again. It gave the base
-SIGNOFF PASS, and revision B's repair stage stopped with an OpenROAD error,
-so revision B had no layout and its steps failed
-(``runs/macro-check-derate.rst``). Run 33, ``make revb`` of ``09a8fe4`` on
-run 30's base in run 30's build folder, whose repair stage runs its
-design-repair rounds in sessions of their own and repairs slew on the
-extraction, gave revision B SIGNOFF PASS, and its project checks and views
-passed. Release 1.3's run, run 32 (``09a8fe4``, a clean checkout with an
-empty build folder), passed all 20 steps, and its databases of both
-revisions are those of runs 30 and 33 byte for byte
-(``runs/release-1.3.rst``).
+Release 1.3's run, run 32 (``SIGNOFF_RECORD=1 make signoff`` of
+``09a8fe4``, a clean checkout with an empty build folder), passed all 20
+steps and gave both revisions SIGNOFF PASS with an empty pending list; its
+databases are those of run 30 (base) and run 33 (revision B) byte for byte
+(``runs/release-1.3.rst``), and the README gives their figures. Revision
+B's sign-off configuration is ``signoff/magdalena_toa_revb.toml``; the
+difference note describes it. The run index (``runs/index.rst``) and the
+release records give the earlier runs and releases 1.0 to 1.2.
 
 Project checks
 --------------
